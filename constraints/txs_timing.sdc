@@ -94,8 +94,9 @@ if {$scan_enable eq "free"} {
 }
 
 # resets
-# Both resets are asynchronous at the pins and enter through two-flop synchronizers. The bound keeps
-# assertion, which also stops the port handshakes at once, within one core cycle.
+# Both resets are asynchronous at the pins and enter through two-flop synchronizers that pass the
+# assertion as well as the release. The bound keeps each input's wire to its first flop within one
+# core cycle.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -156,3 +156,46 @@ its severity, the correction made to the plan, and the test or run that covers i
 None of the bench runs, model self-tests, scripts or sign-off checks named in the table had
 been run when the plan was corrected. Since then every one of them has run and passed (run r4
 for the layout checks), except the scan shift simulation, which waits for the scan chains.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after run r5, gave two cases. Both were
+run on the design as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The core streams with ``resid_valid`` and ``resid_ready`` high, and ``axi_rst_n``
+       alone falls just before a ``clk`` edge. The synchronizer cleared asynchronously, and
+       ``resid_ready`` fell through its AND gate inside the setup window of the residual
+       source, which is not in reset. No timing check sees this edge, because it has no
+       clocked launch. ``result_valid`` and the AXI handshakes had the same exposure.
+     - Serious
+     - Both synchronizers pass the assertion as well as the release through their two
+       flops, so ports, synchronous resets and clock-gate enables enter reset on one clock
+       edge, the second after the reset input falls.
+     - Bench runs ``test=reset_core`` and ``test=reset_axi``: every port output may change
+       only in the settling time after a rising edge of its own clock, a reset input falls
+       100 ps before an edge in mid-traffic, and handshakes up to the synchronized edge are
+       counted. On the old synchronizer the run failed (``resid_ready changed 0.471 ns after
+       a rising edge of its clock``); it passes now.
+   * - S2
+     - ``rst_n`` alone is pulsed after beat 16 of a block, and the source, not in reset,
+       sends beats 17 to 32. Whether that fragment returns a result, and whether it uses up
+       a block number, decides how a user pairs results with blocks.
+     - Moderate
+     - No change. The interface specification, section Framing, already gives the outcome:
+       an early ``resid_last`` drops the fragment with no result and uses up its block
+       number, and a late one returns a flagged result and discards beats up to the next
+       ``resid_last``. Both set the sticky ``STATUS.FRAMING``.
+     - Bench run ``test=reset_core`` (the fragment after the reset gives no result, the next
+       block is numbered 1, ``FRAMING`` is set and cleared by a write of 1) and
+       ``test=framing`` for early and late ``resid_last``.

@@ -95,10 +95,12 @@ In the scan shift mode both clocks run at 10 ns (100 MHz).
 Resets
 ------
 
-``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low. Each may be asserted at any time,
-takes effect at once, and is released through a two-flop synchronizer inside the block, so
-its release needs no timing relation with the clocks. Every other register resets
-synchronously, so both clocks must keep running while a reset is asserted. A reset must be
+``rst_n`` (core) and ``axi_rst_n`` (AXI) are active low. Each may be asserted and released at
+any time: both edges pass a two-flop synchronizer on the reset's own clock inside the block,
+so neither needs a timing relation with the clocks, and the block's outputs change only at
+clock edges, also when a reset is asserted. The reset takes effect at the second edge of its
+clock after the input falls. Every other register resets synchronously, so both clocks must
+keep running while a reset is asserted. A reset must be
 held for at least four cycles of its own clock, which lets it pass the clock gates and reach
 every register.
 

@@ -25,12 +25,12 @@ Clocks and resets
        ``clk``.
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously and released through a two-flop
-       synchronizer on ``clk``.
+     - Core reset, active low, asynchronous to ``clk``. Assertion and release both pass a
+       two-flop synchronizer on ``clk``.
    * - ``axi_rst_n``
      - in
-     - AXI reset, active low, asserted asynchronously and released through a two-flop
-       synchronizer on ``axi_clk``.
+     - AXI reset, active low, asynchronous to ``axi_clk``. Assertion and release both pass a
+       two-flop synchronizer on ``axi_clk``.
 
 Both clocks are synchronous, so every path between them is a single-cycle timed path and no
 signal needs a synchronizer. No one-cycle pulse passes between the domains. Status bits and
@@ -51,16 +51,23 @@ What each reset does alone:
 * A block cut by either reset is dropped, and the first beat accepted after the reset starts
   a new block.
 
-A reset must be held for at least four cycles of its clock, with both clocks running.
+A reset must be held for at least four cycles of its clock, with both clocks running. After
+power-up the outputs are undefined until two edges of each clock have passed with its reset
+low.
 
-No port accepts a transfer while the logic behind it is in reset. ``resid_ready`` and
-``result_valid`` are low while either reset is asserted or its synchronizer has not yet
-released. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low while ``axi_rst_n`` is asserted or its synchronizer has not
-released. These outputs fall in the same instant as the reset input, because they are gated
-by the asynchronously asserted synchronizer outputs. A transfer whose handshake edge falls
-inside a reset did not take place. An access in the first cycle after a synchronizer
-releases is accepted normally.
+No port accepts a transfer while the logic behind it is in reset, and no port output changes
+between clock edges. Each reset input is sampled by the first flop of its synchronizer; the
+second flop's output is the reset of every register, every clock-gate enable and the handshake
+outputs of its domain, which therefore all enter reset at the same edge: the second rising edge
+of the reset's clock at which the input is seen low. From the clock-to-output delay after that
+edge until the synchronizer releases, ``resid_ready`` and ``result_valid`` are low while either
+synchronized reset is active, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low while the synchronized AXI reset is active. A
+handshake at an edge at which the output was still high takes place: a beat accepted there
+belongs to a block that the reset then drops, and an AXI write performed there is undone by the
+register reset at the next edge. The release likewise passes both flops, and an access in the
+first cycle after a synchronizer releases is accepted normally. A neighbour that is not in reset
+therefore sees a clean synchronous fall of each handshake output, which its own flops can time.
 
 Residual port
 -------------

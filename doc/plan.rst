@@ -254,17 +254,21 @@ the AXI side are register bits or toggles that the core compares with its own co
 status goes the other way as levels.
 
 Each reset enters through its own ``txs_reset_sync``: ``rst_n`` on ``clk`` and ``axi_rst_n``
-on ``axi_clk``. The synchronizer output falls at once with the reset input and rises two
-edges after the input is released. Every other register resets synchronously from it. The
+on ``axi_clk``. Both flops are plain registers, so the synchronizer output falls two edges
+after the reset input falls and rises two edges after it is released, and changes only at a
+clock edge. Every other register resets synchronously from it. The
 core logic is reset by either synchronizer, because an AXI reset clears the configuration
 that queued blocks would otherwise use. What each reset does alone is given in the interface
 specification, section Clocks and resets.
 
 ``resid_ready``, ``result_valid`` and the ``result_ready`` seen by the result buffer are
 ANDed with both synchronizer outputs, and every AXI ready and valid output with the AXI one.
-Since the synchronizer outputs fall asynchronously, these outputs fall in the same instant
-as the reset input, and no handshake completes in a cycle in which the logic behind it is in
-reset.
+The logic behind these outputs and the clock-gate enables take their reset from the same
+synchronizer outputs, so ports and logic enter reset at the same edge, no handshake completes
+in a cycle in which the logic behind it is in reset, and a neighbour that stays out of reset
+sees each output fall only from a clock edge. An earlier version asserted the synchronizers
+asynchronously; the outputs then fell at any instant, inside the setup window of a running
+neighbour's flops, on a path that timing analysis has no launch edge for.
 
 The unit has two modes. In the functional mode ``func`` the clocks run as above. In the scan
 shift mode ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is high. Scan uses
@@ -322,9 +326,38 @@ Floorplan
 
 The outline is a 1.6:1 rectangle with its long side east-west. Its area is fixed at RTL
 freeze as the frozen netlist's cell area plus the 3,980 um2 of macros, divided by the
-starting utilization of 54%. With the lower estimate of 7,500 um2 of cells after scan this
-is 21,260 um2, a core of about 184 x 115 um. With the upper estimate of about 12,400 um2 it
-is about 220 x 138 um.
+starting utilization of 54%. Before any synthesis the estimates gave a core of about
+184 x 115 um (7,500 um2 of cells after scan) to 220 x 138 um (12,400 um2).
+
+The RTL was frozen at the commit named in the README, and the outline was derived from that
+commit's synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells after synthesis, 13,495 of them registers
+     - 95,813
+   * - Cell area, each flop counted as its scan flop
+     - 13,993 um2
+   * - Macro area, 2 x 16.72 x 84.0 + 5 x 8.36 x 28.0
+     - 3,979 um2
+   * - Core area at 54%, (13,993 + 3,979) / 0.54
+     - 33,283 um2
+   * - Core, rounded up to whole sites and rows
+     - 232.092 x 143.640 um
+   * - Die, with a 2.16 um margin on each side
+     - 236.412 x 147.960 um, 1.598:1
+   * - Starting utilization of the core
+     - 53.9%
+
+The die is 2.16 um larger than the core on each side. Solving
+(1.6 h - 4.32)(h - 4.32) = 33,283 um2 for the die height h gives h = 147.74 um and a core of
+232.07 x 143.42 um. The height is rounded up to 532 rows of 0.27 um and the width to 4,298
+sites of 0.054 um, so the die is 1.598:1. The outline script ``flow/floorplan_size.tcl`` prints this derivation, and
+``flow/config.mk`` holds the result as ``TXS_CORE_WIDTH`` and ``TXS_CORE_HEIGHT``, so the
+outline no longer follows the netlist.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,8 @@ module txs
   output logic [7:0]           scan_out
 );
 
-  // reset synchronizers
+  // Reset synchronizers. Their outputs change only at clock edges, so the ports below fall and
+  // rise with the logic behind them and never between edges.
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
 
@@ -119,7 +120,7 @@ module txs
     .bus_read_response   (bus_read_response)
   );
 
-  // AXI handshakes stop at once when the AXI reset is asserted
+  // AXI handshakes stop on the edge at which the synchronized AXI reset asserts
   assign s_axi_awready = axil_awready & axi_rst_n_sync;
   assign s_axi_wready = axil_wready & axi_rst_n_sync;
   assign s_axi_bvalid = axil_bvalid & axi_rst_n_sync;
@@ -303,7 +304,7 @@ module txs
 
   assign axi_commands = {ctrl_enable, ctrl_set, clear_framing_toggle, clear_saturated_toggle};
 
-  assert property (@(posedge clk) disable iff (core_rst) $changed(axi_commands) |=> $stable(axi_commands))
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) $changed(axi_commands) |=> $stable(axi_commands))
     else $error("a command from the AXI side changed in two consecutive core cycles");
 
 endmodule

@@ -488,20 +488,20 @@ module txs_combiner
   end
 
   // checks of the input order
-  assert property (@(posedge clk) disable iff (rst) !(cost_valid && valid_1))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(cost_valid && valid_1))
     else $error("transform block costs one cycle apart");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(read_enable && write_valid && read_address == write_address))
     else $error("node-cost read and write of one address");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !((cost_valid || valid_1 || valid_2)
                      && (final_valid || fetch_valid || decide_valid || quadrant_valid
                          || total_valid || result_valid)))
     else $error("next block reached the combiner during a decision");
 
-  assert property (@(posedge clk) disable iff (rst) !(final_read && cost_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(final_read && cost_valid))
     else $error("node-cost read of a transform block during a decision");
 
   // every node has seen all its kernels when the block ends
@@ -514,7 +514,7 @@ module txs_combiner
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(decide_valid && decide_index == 2'd0 && nodes_pending))
     else $error("block ended with a node incomplete");
 

@@ -282,18 +282,18 @@ module txs_cost_engine
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(coef_valid && (transform_open == coef_info.first)))
     else $error("transform block beats out of order");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(coef_valid && coef_info.block_last && !coef_info.last))
     else $error("block ended inside a transform block");
 
-  assert property (@(posedge clk) disable iff (rst) !(coef_valid && coef_info.node >= 5'(NODES)))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(coef_valid && coef_info.node >= 5'(NODES)))
     else $error("node code out of range");
 
-  assert property (@(posedge clk) disable iff (rst) !(blocks_held == 2'd2 && block_start))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(blocks_held == 2'd2 && block_start))
     else $error("third block entered the cost engine");
 
 endmodule

@@ -328,12 +328,12 @@ module txs_quantizer
   end
 
   // multiplier operands hold while their lane has no coefficient outside the dead zone
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(stage_valid[0] && !dead_zone_0)
                    |=> (numerator_1 === $past(numerator_1)) && (recip_1 === $past(recip_1)))
     else $error("first multiplier operand changed in the dead zone");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !active_1 |=> (quotient_2 === $past(quotient_2)) && (step_2 === $past(step_2)))
     else $error("second multiplier operand changed in the dead zone");
 

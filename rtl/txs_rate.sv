@@ -652,7 +652,7 @@ module txs_rate
 
   // The next block's first transform block is 16x16 and takes 32 beats, so no transform block
   // can reach stage 7 while the split-flag entries are injected.
-  assert property (@(posedge clk) disable iff (rst) !(inject_active && valid_6))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(inject_active && valid_6))
     else $error("transform block met the split-flag entries");
 
 endmodule

@@ -1,4 +1,5 @@
-// Reset synchronizer, asserted asynchronously and released on the second clock edge
+// Reset synchronizer: two flops on the reset's own clock pass both the assertion and the release,
+// so that every register, clock-gate enable and port handshake enters and leaves reset on one edge
 module txs_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -7,14 +8,9 @@ module txs_reset_sync (
 
   logic rst_n_meta;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      rst_n_meta <= 1'b0;
-      rst_n_out <= 1'b0;
-    end else begin
-      rst_n_meta <= 1'b1;
-      rst_n_out <= rst_n_meta;
-    end
+  always_ff @(posedge clk) begin
+    rst_n_meta <= rst_n_in;
+    rst_n_out <= rst_n_meta;
   end
 
 endmodule

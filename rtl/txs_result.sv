@@ -80,7 +80,7 @@ module txs_result
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(write && waiting_valid && !advance))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write && waiting_valid && !advance))
     else $error("result written into a full buffer");
 
 endmodule

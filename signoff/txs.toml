@@ -66,7 +66,7 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop synchronizers"
+reason = "both resets are asynchronous at the pins and pass two-flop synchronizers on assertion and release"
 
 # ports that the netlist leaves unread or constant
 [[allow]]

@@ -70,6 +70,7 @@ module txs_tb;
     int beats;
     int last_at;
     int gap;
+    int gap_beat;
     int phase_beat;
     int phase;
     bit junk;
@@ -178,6 +179,7 @@ module txs_tb;
   realtime half_first;
   realtime half_second;
   realtime skew;
+  realtime clk_edge_time;
   realtime axi_edge_time;
   longint cycle;
   bit axi_rise;
@@ -185,6 +187,15 @@ module txs_tb;
 
   // random streams
   longint unsigned random_state [4];
+
+  // Synchronizer model, two flops on each reset's own clock. The outputs are defined once two
+  // edges of each clock have passed with its reset low.
+  logic core_sampled_n;
+  logic core_synced_n;
+  logic axi_sampled_n;
+  logic axi_synced_n;
+  int core_low_edges;
+  int axi_low_edges;
 
   // register mirror, updated when a write response is received
   bit ctrl_enable;
@@ -234,6 +245,7 @@ module txs_tb;
   longint last_ready_low;
   int results_since_reset;
   int results_total;
+  int last_result_number;
   int interval_reference;
   int interval_samples;
   int switch_interval_samples;
@@ -305,11 +317,13 @@ module txs_tb;
     cycle = 0;
     axi_cycle = 0;
     axi_rise = 1'b0;
+    clk_edge_time = 0.0;
     axi_edge_time = 0.0;
     clocks_running = 1'b1;
     forever begin
       #(half_first);
       cycle = cycle + 1;
+      clk_edge_time = $realtime;
       axi_rise = ~axi_clk;
       if (axi_rise) begin
         axi_edge_time = $realtime;
@@ -325,17 +339,19 @@ module txs_tb;
     end
   end
 
-  // residual queueing; the beat at phase_beat is accepted on an edge where axi_clk rises
-  // (phase 1) or falls (phase 0)
+  // residual queueing; the beat at gap_beat waits gap cycles, and the beat at phase_beat is
+  // accepted on an edge where axi_clk rises (phase 1) or falls (phase 0)
   function automatic void queue_block(input int pattern, input int amplitude, input int beats = BEATS,
                                       input int last_at = BEATS - 1, input int gap = 0,
-                                      input int phase_beat = -1, input int phase = -1);
+                                      input int phase_beat = -1, input int phase = -1,
+                                      input int gap_beat = 0);
     block_spec_t spec;
     spec.pattern = pattern;
     spec.amplitude = amplitude;
     spec.beats = beats;
     spec.last_at = last_at;
     spec.gap = gap;
+    spec.gap_beat = gap_beat;
     spec.phase_beat = phase_beat;
     spec.phase = phase;
     spec.junk = 1'b0;
@@ -349,6 +365,7 @@ module txs_tb;
     spec.beats = beats;
     spec.last_at = last_at;
     spec.gap = 0;
+    spec.gap_beat = 0;
     spec.phase_beat = -1;
     spec.phase = -1;
     spec.junk = 1'b1;
@@ -368,6 +385,7 @@ module txs_tb;
     spec.beats = BEATS;
     spec.last_at = BEATS - 1;
     spec.gap = 0;
+    spec.gap_beat = 0;
     spec.phase_beat = -1;
     spec.phase = -1;
     spec.junk = 1'b0;
@@ -389,7 +407,7 @@ module txs_tb;
       beat.data = beat_data(block, index % BEATS, random_state[STREAM_DRIVER]);
       beat.last = (index == spec.last_at);
       beat.first = (index == 0) && !spec.junk;
-      beat.gap = (index == 0) ? spec.gap : 0;
+      beat.gap = (index == spec.gap_beat) ? spec.gap : 0;
       beat.phase = (index == spec.phase_beat) ? spec.phase : -1;
       beat_queue.push_back(beat);
     end
@@ -554,32 +572,41 @@ module txs_tb;
     end
   endfunction
 
-  always @(negedge rst_n or negedge axi_rst_n) begin
-    flush_core_tracking();
-  end
-
-  always @(negedge axi_rst_n) begin
+  // everything that a reset of the AXI side drops
+  function automatic void reset_axi_tracking();
     reset_register_mirror();
     write_address_open = 1'b0;
     write_data_open = 1'b0;
     read_open = 1'b0;
     bresp_hold = 1'b0;
     rdata_hold = 1'b0;
-  end
+  endfunction
 
-  // Residual port monitor. Outputs are judged from the second edge on, once the resets
-  // asserted at time zero have acted.
-  always @(posedge clk) begin : residual_monitor
-    if (cycle >= 2 && resid_ready !== 1'b0 && resid_ready !== 1'b1) begin
+  function automatic bit outputs_defined();
+    return core_low_edges >= 2 && axi_low_edges >= 2;
+  endfunction
+
+  // residual and result ports live in the cycle that ends at this edge
+  function automatic logic ports_live();
+    return core_synced_n & axi_synced_n;
+  endfunction
+
+  // residual port monitor
+  function automatic void check_residual_port();
+    if (!outputs_defined()) begin
+      return;
+    end
+    if (resid_ready !== 1'b0 && resid_ready !== 1'b1) begin
       fail("resid_ready is unknown");
     end
-    if (cycle >= 2 && resid_valid === 1'b1 && resid_ready === 1'b1) begin
-      if (rst_n !== 1'b1 || axi_rst_n !== 1'b1) begin
-        fail("residual beat accepted during a reset");
-      end
+    if (ports_live() !== 1'b1 && resid_ready === 1'b1) begin
+      fail((resid_valid === 1'b1) ? "residual beat accepted while a synchronized reset is active"
+                                  : "resid_ready high while a synchronized reset is active");
+    end
+    if (resid_valid === 1'b1 && resid_ready === 1'b1) begin
       accept_beat(resid_data, resid_last);
     end
-  end
+  endfunction
 
   // model comparison
   function automatic void check_result(input logic [95:0] actual);
@@ -598,6 +625,7 @@ module txs_tb;
     end
     results_since_reset++;
     results_total++;
+    last_result_number = int'(actual[84:77]);
     seen_saturated[expected[85]]++;
     seen_split16[expected[40]]++;
     if (expected[44:41] != 4'd0) begin
@@ -665,8 +693,8 @@ module txs_tb;
   endfunction
 
   // result port monitor
-  always @(posedge clk) begin : result_monitor
-    if (cycle < 2) begin
+  function automatic void check_result_port();
+    if (!outputs_defined()) begin
       hold_check = 1'b0;
     end else if (result_valid !== 1'b0 && result_valid !== 1'b1) begin
       fail("result_valid is unknown");
@@ -677,9 +705,9 @@ module txs_tb;
       end
     end
     hold_check = 1'b0;
-    if (cycle >= 2 && result_valid === 1'b1) begin
-      if (rst_n !== 1'b1 || axi_rst_n !== 1'b1) begin
-        fail("result_valid high during a reset");
+    if (outputs_defined() && result_valid === 1'b1) begin
+      if (ports_live() !== 1'b1) begin
+        fail("result_valid high while a synchronized reset is active");
       end else if (expected_queue.size() == 0) begin
         fail($sformatf("result with no block pending: %s", result_text(result_data)));
       end else begin
@@ -699,7 +727,7 @@ module txs_tb;
     if (result_ready !== 1'b1) begin
       last_ready_low = cycle;
     end
-  end
+  endfunction
 
   // result_ready, a skew after the edge, held at the level asked for or random
   initial begin : result_ready_driver
@@ -716,19 +744,17 @@ module txs_tb;
   end
 
   // AXI monitor: handshakes in reset, one write and one read open, held responses
-  always @(posedge axi_clk) begin : axi_monitor
-    if (axi_cycle >= 2 && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+  function automatic void check_axi_port();
+    if (!outputs_defined()) begin
+      return;
+    end
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
       fail("an AXI ready or valid is unknown");
     end
-    if (axi_rst_n !== 1'b1) begin
-      if (axi_cycle >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
-        fail("an AXI ready or valid is high during the AXI reset");
+    if (axi_synced_n !== 1'b1) begin
+      if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+        fail("an AXI ready or valid is high while the synchronized AXI reset is active");
       end
-      write_address_open = 1'b0;
-      write_data_open = 1'b0;
-      read_open = 1'b0;
-      bresp_hold = 1'b0;
-      rdata_hold = 1'b0;
     end else begin
       if (s_axi_awready && write_address_open) begin
         fail("AWREADY high while a write is open");
@@ -772,6 +798,84 @@ module txs_tb;
         read_open = 1'b0;
       end
     end
+  endfunction
+
+  // Port monitors, in one process so that the handshakes of an edge are taken before a
+  // synchronized reset that takes effect at that edge drops what they belong to
+  always @(posedge clk) begin : port_monitor
+    logic live_next;
+    check_residual_port();
+    check_result_port();
+    if (axi_rise) begin
+      check_axi_port();
+    end
+
+    // synchronized resets taking effect at this edge
+    live_next = core_sampled_n & (axi_rise ? axi_sampled_n : axi_synced_n);
+    if (outputs_defined() && ports_live() === 1'b1 && live_next !== 1'b1) begin
+      flush_core_tracking();
+    end
+    if (outputs_defined() && axi_rise && axi_synced_n === 1'b1 && axi_sampled_n !== 1'b1) begin
+      reset_axi_tracking();
+    end
+
+    // synchronizer flops
+    core_sampled_n <= rst_n;
+    core_synced_n <= core_sampled_n;
+    if (rst_n === 1'b0 && core_low_edges < 2) begin
+      core_low_edges <= core_low_edges + 1;
+    end
+    if (axi_rise) begin
+      axi_sampled_n <= axi_rst_n;
+      axi_synced_n <= axi_sampled_n;
+      if (axi_rst_n === 1'b0 && axi_low_edges < 2) begin
+        axi_low_edges <= axi_low_edges + 1;
+      end
+    end
+  end
+
+  // Every port output changes only in the settling time after a rising edge of its own clock,
+  // and never when a reset input falls between edges.
+  function automatic void check_output_change(input string name, input realtime edge_time);
+    if (outputs_defined() && $realtime - edge_time >= skew) begin
+      fail($sformatf("%s changed %0.3f ns after a rising edge of its clock", name, $realtime - edge_time));
+    end
+  endfunction
+
+  always @(resid_ready) begin
+    check_output_change("resid_ready", clk_edge_time);
+  end
+
+  always @(result_valid) begin
+    check_output_change("result_valid", clk_edge_time);
+  end
+
+  always @(result_data) begin
+    check_output_change("result_data", clk_edge_time);
+  end
+
+  always @(s_axi_awready) begin
+    check_output_change("s_axi_awready", axi_edge_time);
+  end
+
+  always @(s_axi_wready) begin
+    check_output_change("s_axi_wready", axi_edge_time);
+  end
+
+  always @(s_axi_bvalid) begin
+    check_output_change("s_axi_bvalid", axi_edge_time);
+  end
+
+  always @(s_axi_arready) begin
+    check_output_change("s_axi_arready", axi_edge_time);
+  end
+
+  always @(s_axi_rvalid) begin
+    check_output_change("s_axi_rvalid", axi_edge_time);
+  end
+
+  always @(s_axi_bresp or s_axi_rdata or s_axi_rresp) begin
+    check_output_change("an AXI response", axi_edge_time);
   end
 
   // register map helpers
@@ -1320,7 +1424,7 @@ module txs_tb;
   task automatic start_up();
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    wait_cycles(6);
+    wait_cycles(10);
     @(posedge drive_strobe);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -1665,14 +1769,191 @@ module txs_tb;
     end
   endtask
 
-  task automatic check_ports_in_reset(input bit axi_too);
+  // clk edge at which a reset input that falls now takes effect, the second rising edge of
+  // its own clock
+  function automatic longint reset_entry_cycle(input bit axi_reset);
+    if (!axi_reset) begin
+      return cycle + 2;
+    end
+    return cycle + ((axi_clk === 1'b1) ? 2 : 1) + 2;
+  endfunction
+
+  // handshake outputs in the cycle after the synchronized reset edge
+  task automatic check_ports_in_reset(input longint entry_cycle, input bit axi_too);
+    while (cycle <= entry_cycle) begin
+      @(posedge clk);
+    end
     if (resid_ready !== 1'b0 || result_valid !== 1'b0) begin
-      fail("resid_ready or result_valid did not fall with the reset");
+      fail("resid_ready or result_valid did not fall at the synchronized reset edge");
     end
     if (axi_too && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
                     s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
-      fail("an AXI ready or valid did not fall with the AXI reset");
+      fail("an AXI ready or valid did not fall at the synchronized AXI reset edge");
     end
+  endtask
+
+  // a write with its address taken and no data, a read with its response held
+  task automatic open_axi_transfers();
+    axi_align();
+    s_axi_awaddr = set_address(1, 'h08);
+    s_axi_awvalid = 1'b1;
+    s_axi_araddr = ADDRESS_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    fork
+      begin
+        do @(posedge axi_clk); while (s_axi_awready !== 1'b1);
+        @(posedge drive_strobe);
+        s_axi_awvalid = 1'b0;
+      end
+      begin
+        do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
+        @(posedge drive_strobe);
+        s_axi_arvalid = 1'b0;
+      end
+    join
+    repeat (3) @(posedge axi_clk);
+    if (s_axi_rvalid !== 1'b1 || !write_address_open) begin
+      fail("the transfers were not left open");
+    end
+  endtask
+
+  // A reset input falls 100 ps before a clk edge, on or off an axi_clk edge, with beats
+  // streaming in, a result waiting and, for the AXI reset, a write and a read open. The
+  // handshake outputs must hold up to the synchronized reset edge and be low after it. With
+  // take set, result_ready, RREADY and WVALID rise so that those handshakes fall on that edge.
+  task automatic reset_mid_stream(input bit axi_reset, input bit axi_edge, input bit take);
+    longint drop_cycle;
+    longint entry_cycle;
+    longint start_beats;
+    int start_results;
+    result_ready_level = 1'b1;
+    wait_drained();
+    result_ready_level = 1'b0;
+    if (axi_reset) begin
+      open_axi_transfers();
+    end
+    queue_random_blocks(1);
+    while (result_valid !== 1'b1) begin
+      @(posedge clk);
+    end
+    queue_random_blocks(1);
+    wait_mid_block(12);
+
+    // reset input low shortly before an edge
+    @(posedge clk);
+    while ((axi_clk === 1'b0) != axi_edge) begin
+      @(posedge clk);
+    end
+    #(period_ns - 0.1);
+    drop_cycle = cycle;
+    entry_cycle = reset_entry_cycle(axi_reset);
+    start_beats = beats_accepted;
+    start_results = results_total;
+    if (axi_reset) begin
+      axi_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
+
+    // outputs held up to the synchronized reset edge
+    while (cycle < entry_cycle) begin
+      @(posedge clk);
+      if (resid_valid !== 1'b1 || resid_ready !== 1'b1) begin
+        fail("residual beats stopped before the synchronized reset edge");
+      end
+      if (result_valid !== 1'b1) begin
+        fail("result_valid fell before the synchronized reset edge");
+      end
+      if (axi_reset && (s_axi_rvalid !== 1'b1 || s_axi_wready !== 1'b1)) begin
+        fail("RVALID or WREADY fell before the synchronized AXI reset edge");
+      end
+      if (axi_reset && take && cycle == entry_cycle &&
+          !(s_axi_rready === 1'b1 && s_axi_rdata === ID_VALUE && s_axi_wvalid === 1'b1)) begin
+        fail("the read response or the write data was not taken at the synchronized AXI reset edge");
+      end
+      if (take && cycle == entry_cycle - 1) begin
+        result_ready_level = 1'b1;
+        if (axi_reset) begin
+          @(posedge drive_strobe);
+          s_axi_rready = 1'b1;
+          s_axi_wdata = 32'h0000_0abc;
+          s_axi_wstrb = 4'hf;
+          s_axi_wvalid = 1'b1;
+        end
+      end
+    end
+    check_ports_in_reset(entry_cycle, axi_reset);
+    @(posedge drive_strobe);
+    s_axi_rready = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (beats_accepted - start_beats != entry_cycle - drop_cycle) begin
+      fail($sformatf("%0d beats accepted from the reset input to its synchronized edge, expected %0d",
+                     beats_accepted - start_beats, entry_cycle - drop_cycle));
+    end
+    if (results_total - start_results != int'(take)) begin
+      fail($sformatf("%0d results accepted from the reset input to its synchronized edge, expected %0d",
+                     results_total - start_results, take));
+    end
+
+    // whole blocks after the reset, numbered from 0
+    flush_driver();
+    result_ready_level = 1'b1;
+    if (axi_reset) begin
+      repeat (5) @(posedge axi_clk);
+      @(negedge clk);
+      axi_rst_n = 1'b1;
+      wait_cycles(8);
+      check_register(ADDRESS_CTRL);
+      check_set(1);
+      configure();
+      queue_random_blocks(2);
+    end else begin
+      queue_random_blocks(2);
+      wait_cycles(4);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_first_beat_after(cycle);
+    end
+    wait_drained();
+    if (results_since_reset != 2 || last_result_number != 1) begin
+      fail($sformatf("%0d results after the reset, the last numbered %0d; expected two, numbered 0 and 1",
+                     results_since_reset, last_result_number));
+    end
+  endtask
+
+  // Core reset after beat 16 of a block whose source is not reset. The source pauses across
+  // the reset and then sends beats 17 to 32, which the unit takes as a new block that ends
+  // early on its 16th beat. That fragment uses up block number 0.
+  task automatic reset_inside_block();
+    longint entry_cycle;
+    int partial;
+    result_ready_level = 1'b1;
+    wait_drained();
+    partial = partial_blocks;
+    queue_block(PATTERN_RANDOM, 0, BEATS, BEATS - 1, 6, -1, -1, BEATS / 2);
+    queue_random_blocks(1);
+    wait_mid_block(BEATS / 2);
+    @(negedge clk);
+    rst_n = 1'b0;
+    entry_cycle = reset_entry_cycle(1'b0);
+    check_ports_in_reset(entry_cycle, 1'b0);
+    wait_cycles(3);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_first_beat_after(cycle);
+    wait_drained();
+    if (partial_blocks != partial + 1) begin
+      fail("beats 17 to 32 of the cut block were not dropped as a partial block");
+    end
+    if (results_since_reset != 1 || last_result_number != 1) begin
+      fail($sformatf("%0d results after the reset inside a block, the last numbered %0d; expected one, numbered 1",
+                     results_since_reset, last_result_number));
+    end
+    check_status(32'h2, 32'h2, "FRAMING after the fragment that followed the core reset");
+    write_register(ADDRESS_CLEAR, 32'h2);
+    check_status(32'h2, 32'h0, "FRAMING after CLEAR");
   endtask
 
   // A reset released between edges passes the two synchronizer flops at the next two
@@ -1693,6 +1974,7 @@ module txs_tb;
   task automatic test_reset_core();
     logic [31:0] count;
     longint release_cycle;
+    longint entry_cycle;
     int completed;
     configure();
     select_set(1);
@@ -1719,15 +2001,14 @@ module txs_tb;
     // asserted between edges, with a result waiting and an AXI read running
     @(negedge clk);
     rst_n = 1'b0;
-    #(0.01);
-    check_ports_in_reset(1'b0);
+    entry_cycle = reset_entry_cycle(1'b0);
     fork
       begin
         check_register(ADDRESS_CTRL);
         check_register(set_address(0, 'h00));
       end
       begin
-        wait_cycles(2);
+        check_ports_in_reset(entry_cycle, 1'b0);
         flush_driver();
         queue_random_blocks(3);
         wait_cycles(10);
@@ -1762,10 +2043,9 @@ module txs_tb;
     queue_block(PATTERN_SMOOTH, 200);
     @(negedge clk);
     rst_n = 1'b0;
-    #(0.01);
-    check_ports_in_reset(1'b0);
+    check_ports_in_reset(reset_entry_cycle(1'b0), 1'b0);
     resid_hold = 1'b0;
-    wait_cycles(5);
+    wait_cycles(3);
     @(negedge clk);
     rst_n = 1'b1;
     release_cycle = cycle;
@@ -1774,12 +2054,20 @@ module txs_tb;
     if (results_since_reset != 1) begin
       fail("the block after the second core reset was lost");
     end
+
+    // just before an edge in mid-stream, the waiting result dropped, then taken at the last edge
+    reset_mid_stream(1'b0, 1'b0, 1'b0);
+    reset_mid_stream(1'b0, 1'b1, 1'b1);
+
+    // inside a block whose source is not reset
+    reset_inside_block();
     print_figures();
   endtask
 
   // AXI reset alone, mid-block, with a write and a read open and ENABLE set
   task automatic test_reset_axi();
     longint release_axi_cycle;
+    longint entry_cycle;
     bit read_taken;
     bit write_taken;
     bit read_answered;
@@ -1792,33 +2080,11 @@ module txs_tb;
     end
     queue_random_blocks(3);
     wait_mid_block(11);
+    open_axi_transfers();
 
-    // a write with its address taken and no data, a read with its response held
-    axi_align();
-    s_axi_awaddr = set_address(1, 'h08);
-    s_axi_awvalid = 1'b1;
-    s_axi_araddr = ADDRESS_ID;
-    s_axi_arvalid = 1'b1;
-    s_axi_rready = 1'b0;
-    s_axi_bready = 1'b0;
-    fork
-      begin
-        do @(posedge axi_clk); while (s_axi_awready !== 1'b1);
-        @(posedge drive_strobe);
-        s_axi_awvalid = 1'b0;
-      end
-      begin
-        do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
-        @(posedge drive_strobe);
-        s_axi_arvalid = 1'b0;
-      end
-    join
-    repeat (3) @(posedge axi_clk);
-    if (s_axi_rvalid !== 1'b1 || !write_address_open) begin
-      fail("the transfers were not left open");
-    end
-
-    // reset between edges while the master offers the data and takes the read response
+    // Reset between edges while the master offers the data and takes the read response. Both
+    // handshakes fall on the first axi_clk edge, before the synchronized reset, so they take
+    // place, and the register reset then undoes the write.
     @(posedge drive_strobe);
     s_axi_wdata = 32'h0000_0abc;
     s_axi_wstrb = 4'hf;
@@ -1827,13 +2093,16 @@ module txs_tb;
     s_axi_bready = 1'b1;
     @(negedge clk);
     axi_rst_n = 1'b0;
-    #(0.01);
-    check_ports_in_reset(1'b1);
+    entry_cycle = reset_entry_cycle(1'b1);
     @(posedge axi_clk);
+    if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ID_VALUE || s_axi_wready !== 1'b1) begin
+      fail("the read response or the write data was refused before the synchronized AXI reset edge");
+    end
     @(posedge drive_strobe);
     s_axi_wvalid = 1'b0;
     s_axi_rready = 1'b0;
     s_axi_bready = 1'b0;
+    check_ports_in_reset(entry_cycle, 1'b1);
     flush_driver();
     queue_random_blocks(2);
     result_ready_level = 1'b1;
@@ -1933,6 +2202,10 @@ module txs_tb;
     if (results_since_reset != 2) begin
       fail($sformatf("%0d results after the AXI reset, expected 2", results_since_reset));
     end
+
+    // just before a clk edge that is an axi_clk edge and one that is not, in mid-stream
+    reset_mid_stream(1'b1, 1'b1, 1'b0);
+    reset_mid_stream(1'b1, 1'b0, 1'b1);
     print_figures();
   endtask
 
@@ -2603,6 +2876,9 @@ module txs_tb;
     max_latency = 0;
     last_ready_low = 0;
     results_total = 0;
+    last_result_number = -1;
+    core_low_edges = 0;
+    axi_low_edges = 0;
     blocks_completed = 0;
     partial_blocks = 0;
     discarded_beats = 0;

@@ -193,12 +193,19 @@ module txs_xcheck_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    // resets from power-up, with every register unknown
+    // Resets from power-up, with every register unknown. The outputs are defined once two edges
+    // of each clock have passed with its reset low, and checked from then on.
     rst_n = core_reset_cycles == 0;
     axi_rst_n = axi_reset_cycles == 0;
     #0.1;
-    checking = 1'b1;
     fork
+      begin
+        fork
+          repeat (2) @(posedge clk);
+          repeat (2) @(posedge axi_clk);
+        join
+        checking = 1'b1;
+      end
       begin
         repeat (core_reset_cycles) @(posedge clk);
         #0.1 rst_n = 1'b1;

@@ -429,8 +429,9 @@ module txs_registers_tb;
 
     axi_cycle++;
 
-    if (!axi_rst_n_sync) begin
-      // no handshake in reset, and the model restarts
+    if (axi_rst_n_sync !== 1'b1) begin
+      // No handshake in reset, and the model restarts. Before the first reset has passed the
+      // synchronizer, the outputs are undefined.
       if (awready || wready || bvalid || arready || rvalid) begin
         fail("handshake output high in reset");
       end
@@ -597,7 +598,7 @@ module txs_registers_tb;
   bit saturated_toggle_copy = 1'b0;
 
   always @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst !== 1'b0) begin
       status_framing_model = 1'b0;
       status_saturated_model = 1'b0;
       status_idle_model = 1'b1;
@@ -694,9 +695,12 @@ module txs_registers_tb;
     arvalid = 1'b0;
   endtask
 
+  // Judged a step after the edge, because the model queues a write's response at the edge
+  // after the write and a check in the same step could miss it.
   task automatic wait_quiet();
     do begin
       @(posedge axi_clk);
+      #1;
     end while (awvalid || wvalid || arvalid || expected_bresp.size() > 0 || expected_rdata.size() > 0 || bus_busy);
     repeat (2) @(posedge axi_clk);
   endtask
@@ -785,14 +789,30 @@ module txs_registers_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------
-  // handshake outputs fall with the asynchronous AXI reset
+  // The synchronizer asserts on the second edge after the reset input falls. The handshake
+  // outputs hold until then and are low after it.
 
   task automatic assert_axi_reset(int offset);
+    logic [4:0] handshakes;
     repeat (offset) #1;
+    handshakes = {awready, wready, bvalid, arready, rvalid};
     axi_rst_n = 1'b0;
     #1;
+    if ({awready, wready, bvalid, arready, rvalid} !== handshakes) begin
+      fail("handshake output changed when the AXI reset input fell");
+    end
+    @(posedge axi_clk);
+    #1;
+    if (axi_rst_n_sync !== 1'b1) begin
+      fail("AXI reset asserted on the first edge");
+    end
+    @(posedge axi_clk);
+    #1;
+    if (axi_rst_n_sync !== 1'b0) begin
+      fail("AXI reset not asserted on the second edge");
+    end
     if (awready || wready || bvalid || arready || rvalid) begin
-      fail("handshake output high just after the AXI reset was asserted");
+      fail("handshake output high after the synchronized AXI reset");
     end
     count_axi_resets++;
   endtask
@@ -1025,6 +1045,16 @@ module txs_registers_tb;
       #2;
       rst_n = 1'b0;
       count_core_resets++;
+      @(posedge clk);
+      #1;
+      if (core_rst_n_sync !== 1'b1) begin
+        fail("core reset asserted on the first edge");
+      end
+      @(posedge clk);
+      #1;
+      if (core_rst_n_sync !== 1'b0) begin
+        fail("core reset not asserted on the second edge");
+      end
       repeat (3) @(posedge axi_clk);
       @(negedge clk);
       rst_n = 1'b1;
