@@ -329,7 +329,7 @@ freeze as the frozen netlist's cell area plus the 3,980 um2 of macros, divided b
 starting utilization of 54%. Before any synthesis the estimates gave a core of about
 184 x 115 um (7,500 um2 of cells after scan) to 220 x 138 um (12,400 um2).
 
-The RTL was frozen at the commit named in the README, and the outline was derived from that
+The RTL was frozen at commit 0343173, and the outline was derived from that
 commit's synthesized netlist:
 
 .. list-table::

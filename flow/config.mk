@@ -24,10 +24,13 @@ export GDS_ALLOW_EMPTY = fake.*
 # floorplan, and DFFHQx4 has no scan twin.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
-# floorplan: 1.6:1 outline at 54% starting utilization of cells and macros
+# floorplan: 1.6:1 outline at 54% starting utilization of cells and macros, fixed at RTL freeze from
+# the frozen netlist (the plan's section Floorplan gives the derivation)
 export TXS_UTILIZATION = 54
 export TXS_ASPECT = 1.6
 export TXS_CORE_MARGIN = 2.16
+export TXS_CORE_WIDTH = 232.092
+export TXS_CORE_HEIGHT = 143.640
 export PRE_FLOORPLAN_TCL = $(TXS_ROOT)/flow/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(TXS_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TXS_ROOT)/flow/macro_place.tcl

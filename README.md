@@ -21,6 +21,13 @@ with the project's own checks and power ratios (run r5), but **the design is not
 are not stitched, so the project's scan shift simulation cannot run. `signoff/pending` lists
 it.
 
+## RTL freeze
+
+The RTL is frozen at commit 0343173. The outline was derived from that commit's synthesized
+netlist (95,813 cells, 3,979 um2 of macros) at 54% starting utilization as a 1.6:1 rectangle,
+and is fixed in `flow/config.mk`; the design plan, section Floorplan, gives the derivation.
+From here on an RTL change needs a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Figures come from run r4 (commit d8839ba) unless a row says otherwise; the run records are in
