@@ -121,8 +121,8 @@ unit-cells:
 	grep -E "^=== |^ +[0-9]+ +[0-9.]+ cells" $(FLOW_BUILD)/unit_cells/synth.log
 
 # views for chip integration from the routed layout: GDS, LEF, Liberty at SS and FF, netlist,
-# SPEF and the constraints of both modes
-HANDOFF_DIR = build/handoff
+# SPEF and the resolved constraints of both modes
+HANDOFF_DIR ?= build/handoff
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -130,10 +130,11 @@ handoff:
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/txs.gds
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/txs.v
 	cp $(ORFS_RESULTS)/6_final.spef $(HANDOFF_DIR)/txs.spef
-	cp constraints/txs_func.sdc constraints/txs_shift.sdc constraints/txs_timing.sdc $(HANDOFF_DIR)/
-	for corner in SS FF; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(ORFS_RESULTS)/6_final.odb HANDOFF_SPEF=$(ORFS_RESULTS)/6_final.spef \
-	    HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) laypnr -exit -no_splash -threads $(FLOW_THREADS) \
-	    flow/handoff_views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	for view in func:SS func:FF shift:SS; do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(ORFS_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(ORFS_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/handoff_views.tcl \
+	    > $(HANDOFF_DIR)/views_$${mode}_$$corner.log 2>&1 || { tail -5 $(HANDOFF_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	done
 	ls $(HANDOFF_DIR)
