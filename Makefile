@@ -22,9 +22,9 @@ include tools/flow.mk
 include tools/checks.mk
 include scripts/power.mk
 
-# testbench, mutants and the locked limits
+# testbench, coverage, mutants and the locked limits
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_THREADS)
 
 # small picture of the placed layout for the README
 .PHONY: readme-picture
