@@ -62,3 +62,8 @@ export POST_CTS_TCL = $(TXS_ROOT)/flow/cts_after.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(TXS_ROOT)/flow/final_report.tcl
+
+# routing: slew, capacitance and fanout repaired again after the hold buffers of global routing
+export POST_GLOBAL_ROUTE_TCL = $(TXS_ROOT)/flow/route_repair.tcl
+# ECO after detailed routing: drivers over a slew or capacitance limit with extracted parasitics
+export POST_DETAIL_ROUTE_TCL = $(TXS_ROOT)/flow/eco_route.tcl
