@@ -67,7 +67,12 @@ module txs_xcheck_tb;
     end
   endtask
 
+  // A run with many unknown values stops early, since the handshakes it waits for may never come.
   always @(negedge clk) begin
+    if (errors >= 100) begin
+      $display("BENCH FAIL: %0d unknown or wrong values, run stopped", errors);
+      $finish;
+    end
     if (checking) begin
       expect_known("resid_ready", resid_ready);
       expect_known("result_valid", result_valid);
@@ -165,6 +170,7 @@ module txs_xcheck_tb;
 
   int core_reset_cycles;
   int axi_reset_cycles;
+  int unknown_valid_cycles;
   int waited;
 
   initial begin
@@ -175,6 +181,12 @@ module txs_xcheck_tb;
     end
     if (!$value$plusargs("axi_reset_cycles=%d", axi_reset_cycles)) begin
       axi_reset_cycles = 4;
+    end
+
+    // With +unknown_valid_cycles=N resid_valid is unknown for N cycles once the unit is enabled.
+    // That reaches the queue's state and resid_ready, so the bench must fail.
+    if (!$value$plusargs("unknown_valid_cycles=%d", unknown_valid_cycles)) begin
+      unknown_valid_cycles = 0;
     end
 
     resid_valid = 1'b0;
@@ -227,6 +239,13 @@ module txs_xcheck_tb;
     end
     expect_read(12'h108, 32'h0000_0280);
     axi_write(12'h000, 32'd1);
+
+    if (unknown_valid_cycles > 0) begin
+      @(posedge clk);
+      resid_valid <= 1'bx;
+      repeat (unknown_valid_cycles) @(posedge clk);
+      resid_valid <= 1'b0;
+    end
 
     // one block and its result
     send_block();
