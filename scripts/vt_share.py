@@ -11,9 +11,18 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 def masters(path):
     with open(path) as handle:
         text = handle.read()
+
+    # a file cut short is refused, however many cells it holds
     if path.endswith(".def"):
-        components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-        return re.findall(r"^\s*- \S+ (\S+)", components.group(1), re.M) if components else []
+        components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+        if not components or not re.search(r"^END DESIGN", text, re.M):
+            raise ValueError(f"{path} has no COMPONENTS section or no END DESIGN")
+        names = re.findall(r"^\s*- \S+ (\S+)", components.group(2), re.M)
+        if len(names) != int(components.group(1)):
+            raise ValueError(f"{path} announces {components.group(1)} components and holds {len(names)}")
+        return names
+    if not re.search(r"^\s*endmodule", text, re.M):
+        raise ValueError(f"{path} has no endmodule")
     return re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", text, re.M)
 
 
@@ -23,7 +32,7 @@ def main():
         return 1
     try:
         names = masters(sys.argv[1])
-    except OSError as error:
+    except (OSError, ValueError) as error:
         print(f"VT SHARE FAIL: {error}")
         return 1
 
