@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Starting utilization of the outline from the synthesized netlist, and cell utilization of a layout."""
+import argparse
+import glob
+import os
+import re
+import sys
+
+# the specification's starting utilization, in percent
+START_TARGET_PCT = 54.0
+
+MACROS = ("fakeram_256x128", "fakeregfile_64x64")
+
+
+def read_lefs(directory):
+    masters, sites = {}, {}
+    for path in sorted(glob.glob(os.path.join(directory, "*.lef"))):
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS ([A-Z ]+?)\s*;", match.group(2)).group(1)
+            masters[match.group(1)] = (kind, float(size.group(1)) * float(size.group(2)))
+    return masters, sites
+
+
+def netlist_masters(path):
+    with open(path) as handle:
+        text = handle.read()
+    if not re.search(r"^\s*endmodule", text, re.M):
+        raise ValueError(f"{path} has no endmodule")
+    pattern = r"^\s*(\w+_ASAP7_75t_\w+|" + "|".join(MACROS) + r")\s+\S+\s*\("
+    return re.findall(pattern, text, re.M)
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not re.search(r"^END DESIGN", text, re.M):
+        raise ValueError(f"{path} has no END DESIGN")
+    components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    masters = re.findall(r"^\s*- \S+ (\S+)", components.group(2), re.M)
+    if len(masters) != int(components.group(1)):
+        raise ValueError(f"COMPONENTS announces {components.group(1)} and holds {len(masters)}")
+    return units, rows, masters
+
+
+def core_box(units, rows, sites):
+    """Bounding box of the rows, in um, and the site of the first row."""
+    edges = []
+    for site, x, y, columns, count, step_x, step_y in rows:
+        width, height = sites[site]
+        x, y = int(x) / units, int(y) / units
+        edges.append((x, y, x + max(int(columns) * int(step_x) / units, width),
+                      y + max(int(count) * int(step_y) / units, height)))
+    box = (min(e[0] for e in edges), min(e[1] for e in edges), max(e[2] for e in edges), max(e[3] for e in edges))
+    return box, sites[rows[0][0]]
+
+
+def read_density(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*export\s+PLACE_DENSITY\s*\??=\s*([\d.]+)", line)
+            if match:
+                return 100.0 * float(match.group(1))
+    raise ValueError(f"{path} sets no PLACE_DENSITY")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="layout whose core and cells are measured")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist that the outline was made from")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                         "platforms", "asap7", "lef"))
+    arguments = parser.parse_args()
+
+    try:
+        masters, sites = read_lefs(arguments.lef_dir)
+        units, rows, placed = read_def(arguments.def_file)
+        synthesized = netlist_masters(arguments.netlist)
+        density_pct = read_density(arguments.config)
+    except (OSError, AttributeError, ValueError) as error:
+        print(f"UTILIZATION FAIL: inputs can't be read ({error})")
+        return 1
+    unknown = sorted(set(placed + synthesized) - set(masters)) + sorted({row[0] for row in rows} - set(sites))
+    if not rows or not placed or not synthesized or unknown:
+        print(f"UTILIZATION FAIL: {len(rows)} rows, {len(placed)} components, {len(synthesized)} netlist cells, "
+              f"masters or sites without LEF {unknown[:3]}")
+        return 1
+
+    box, (site_width, row_height) = core_box(units, rows, sites)
+    core_width, core_height = box[2] - box[0], box[3] - box[1]
+    core_area = core_width * core_height
+
+    # Starting utilization: plain flops count as their scan twins, which replace them after the
+    # floorplan. The core is rounded up to whole sites and rows, so it may fall short of the target
+    # by that rounding and no more.
+    def twin(name):
+        scan = re.sub(r"^DFFHQN(x\d)", r"SDFH\1", name)
+        return scan if scan in masters else name
+
+    netlist_cells = sum(masters[twin(name)][1] for name in synthesized if masters[name][0] != "BLOCK")
+    netlist_macros = sum(masters[name][1] for name in synthesized if masters[name][0] == "BLOCK")
+    start_pct = 100.0 * (netlist_cells + netlist_macros) / core_area
+    rounded_core = (core_width + site_width) * (core_height + row_height)
+    start_floor_pct = START_TARGET_PCT * core_area / rounded_core
+    print(f"FIGURE start_utilization_pct {start_pct:.2f} (cells {netlist_cells:.0f} um2, flops as scan flops, and "
+          f"macros {netlist_macros:.0f} um2 over a core of {core_width:.3f} x {core_height:.3f} um)")
+
+    # cell utilization of the layout, taps in and fill and decap aside, over the core less the macros
+    kinds = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
+    for name in placed:
+        kind, area = masters[name]
+        group = {"BLOCK": "macros", "CORE SPACER": "fill"}.get(kind, "cells")
+        kinds[group] += area
+        if kind == "CORE WELLTAP":
+            kinds["taps"] += area
+    free_area = core_area - kinds["macros"]
+    cell_pct = 100.0 * kinds["cells"] / free_area
+    print(f"FIGURE cell_utilization_pct {cell_pct:.2f} (cells {kinds['cells']:.0f} um2, of them taps "
+          f"{kinds['taps']:.0f} um2, over the core less macros, {free_area:.0f} um2; fill and decap "
+          f"{kinds['fill']:.0f} um2 aside)")
+
+    misses = []
+    if not start_floor_pct <= start_pct <= START_TARGET_PCT:
+        misses.append(f"starting utilization {start_pct:.2f}% is outside {start_floor_pct:.2f}% to "
+                      f"{START_TARGET_PCT:.0f}% (the specification's {START_TARGET_PCT:.0f}%, core rounded up "
+                      f"to whole sites and rows)")
+    if abs(kinds["macros"] - netlist_macros) > 0.01:
+        misses.append(f"the layout holds {kinds['macros']:.0f} um2 of macros and the netlist {netlist_macros:.0f} um2")
+
+    # The placer spreads cells to the flow's density; a layout that outgrows it has lost its room.
+    if cell_pct > density_pct:
+        misses.append(f"cell utilization {cell_pct:.2f}% is above the placement density of {density_pct:.0f}%")
+    for miss in misses:
+        print(f"UTILIZATION FAIL: {miss}")
+    if misses:
+        return 1
+    print(f"UTILIZATION PASS: starting utilization {start_pct:.2f}% (target {START_TARGET_PCT:.0f}%), "
+          f"cell utilization {cell_pct:.2f}% (at most {density_pct:.0f}%)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
