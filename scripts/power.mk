@@ -69,3 +69,8 @@ $(POWER_LOGS): $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.activity scripts/power.t
 power: $(POWER_LOGS)
 	python3 scripts/power_ratio.py --full $(POWER_BUILD)/full.power --quarter $(POWER_BUILD)/quarter.power \
 	  --idle $(POWER_BUILD)/idle.power
+
+# the ratio check on the written logs of tests/cases/checks_faults.txt
+.PHONY: power-ratio-selftest
+power-ratio-selftest:
+	python3 scripts/checks_selftest.py --check power-ratio --out $(POWER_BUILD)/selftest

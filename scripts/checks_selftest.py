@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Runs the own checks on damaged copies of the layout's files and on written power logs, from a list of faults."""
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import utilization  # noqa: E402
+
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+
+def components(text):
+    match = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.S | re.M)
+    return match.start(2), match.end(2), match.group(2)
+
+
+def logic_cell(master):
+    return "_ASAP7_75t_" in master and not master.startswith(PHYSICAL)
+
+
+# edits of a copy
+def bypass_gates(text):
+    """Every clock gate of a netlist becomes a buffer from its CLK to its GCLK net."""
+    def buffer(match):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        return f"BUFx2_ASAP7_75t_R {match.group(2)} (.A({pins['CLK']}), .Y({pins['GCLK']}));"
+    text, count = re.subn(r"\b(ICG\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", buffer, text, flags=re.S)
+    if not count:
+        raise ValueError("no clock gate found")
+    return text
+
+
+def make_slvt(text, percent):
+    """Renames logic cells of a DEF to SLVT until the SLVT share is the given percentage."""
+    start, end, body = components(text)
+    lines = body.split("\n")
+    entries = [(index, re.match(r"^\s*- \S+ (\S+)", line)) for index, line in enumerate(lines)]
+    cells = [(index, match.group(1)) for index, match in entries if match and logic_cell(match.group(1))]
+    already = sum(1 for _, master in cells if master.endswith("_SL"))
+    wanted = math.floor(percent / 100.0 * len(cells))
+    for index, master in cells:
+        if already >= wanted:
+            break
+        if not master.endswith("_SL"):
+            lines[index] = lines[index].replace(f" {master} ", f" {re.sub(r'_[A-Z]+$', '_SL', master)} ", 1)
+            already += 1
+    return text[:start] + "\n".join(lines) + text[end:]
+
+
+def shrink_rows(text, percent):
+    """Drops the rows in the top part of the core, so the same cells have a smaller outline."""
+    rows = [(match.group(0), int(match.group(1))) for match in
+            re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", text, re.M)]
+    low, high = min(y for _, y in rows), max(y for _, y in rows)
+    cut = high - (high - low) * percent / 100.0
+    dropped = [line for line, y in rows if y > cut]
+    if not dropped:
+        raise ValueError("no row to drop")
+    for line in dropped:
+        text = text.replace(line, "", 1)
+    return text
+
+
+def add_cells(text, percent, lef_dir):
+    """Copies placed logic cells until the cell utilization reaches the given percentage."""
+    masters, sites = utilization.read_lefs(lef_dir)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    box, _ = utilization.core_box(units, rows, sites)
+    start, end, body = components(text)
+    statements = re.findall(r"^\s*- \S+ (\S+) (.*?;)\s*$", body, re.M | re.S)
+    macros = sum(masters[master][1] for master, _ in statements if masters[master][0] == "BLOCK")
+    cells = [(master, rest) for master, rest in statements if masters[master][0] == "CORE"]
+    area = sum(masters[master][1] for master, _ in cells)
+    wanted = percent / 100.0 * ((box[2] - box[0]) * (box[3] - box[1]) - macros)
+    copies = []
+    while area < wanted:
+        master, rest = cells[len(copies) % len(cells)]
+        copies.append(f"    - selftest_copy_{len(copies)} {master} {rest}")
+        area += masters[master][1]
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1)) + len(copies)
+    text = text[:start] + body + "\n".join(copies) + "\n" + text[end:]
+    return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", text, count=1, flags=re.M)
+
+
+def truncate(text, percent):
+    return text[:int(len(text) * percent / 100.0)]
+
+
+# one fault
+def damaged_copy(source, edit, out, arguments):
+    with open(source) as handle:
+        original = handle.read()
+    kind, *values = edit.split()
+    if kind == "bypass-gates":
+        damaged = bypass_gates(original)
+    elif kind == "slvt":
+        damaged = make_slvt(original, float(values[0]))
+    elif kind == "shrink-rows":
+        damaged = shrink_rows(original, float(values[0]))
+    elif kind == "add-cells":
+        damaged = add_cells(original, float(values[0]), arguments.lef_dir)
+    elif kind == "truncate":
+        damaged = truncate(original, float(values[0]))
+    else:
+        raise ValueError(f"unknown edit {kind}")
+    if damaged == original:
+        raise ValueError("the edit changes nothing")
+    with open(out, "w") as handle:
+        handle.write(damaged)
+    return out
+
+
+def command(check, edit, index, arguments):
+    """The check's command line and environment for one fault."""
+    python = sys.executable
+    base = os.path.join(arguments.out, f"{check}_{index}")
+    environment = dict(os.environ)
+    if check == "gated-flops":
+        environment["DESIGN_FILE"] = damaged_copy(arguments.netlist, edit, base + ".v", arguments)
+        return ["openroad", "-exit", "-no_splash", "-threads", "4", os.path.join(SCRIPTS, "gated_flops.tcl")], \
+            environment
+    if check == "vt-share":
+        return [python, os.path.join(SCRIPTS, "vt_share.py"),
+                damaged_copy(arguments.def_file, edit, base + ".def", arguments)], environment
+    if check == "utilization":
+        return [python, os.path.join(SCRIPTS, "utilization.py"),
+                damaged_copy(arguments.def_file, edit, base + ".def", arguments),
+                "--netlist", arguments.synth_netlist, "--config", arguments.config,
+                "--lef-dir", arguments.lef_dir], environment
+    if check == "power-ratio":
+        kind, *logs = edit.split()
+        if kind != "logs" or len(logs) != 3:
+            raise ValueError("power-ratio takes 'logs FULL QUARTER IDLE'")
+        full, quarter, idle = (os.path.join(arguments.cases, log) for log in logs)
+        return [python, os.path.join(SCRIPTS, "power_ratio.py"), "--full", full, "--quarter", quarter,
+                "--idle", idle], environment
+    raise ValueError(f"unknown check {check}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="append", help="run only the faults of this check")
+    parser.add_argument("--faults", default="tests/cases/checks_faults.txt")
+    parser.add_argument("--cases", default="tests/cases", help="folder of the written inputs")
+    parser.add_argument("--def-file", help="layout DEF for vt-share and utilization")
+    parser.add_argument("--netlist", help="layout netlist for gated-flops")
+    parser.add_argument("--synth-netlist", default="build/flow/synth/txs.v")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                         "platforms", "asap7", "lef"))
+    parser.add_argument("--out", default="build/checks/selftest")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    with open(arguments.faults) as handle:
+        faults = [[field.strip() for field in line.split("|")] for line in handle
+                  if line.strip() and not line.startswith("#")]
+    faults = [fault for fault in faults if not arguments.check or fault[0] in arguments.check]
+    if not faults or any(len(fault) != 4 for fault in faults):
+        print(f"SELFTEST FAIL: {arguments.faults} lists no fault of {arguments.check} or has a line "
+              "without four fields")
+        return 1
+
+    # A fault is caught when the check exits 1, prints the line and no PASS verdict; a control passes
+    # when it exits 0 and prints the line.
+    passed = True
+    for index, (check, name, edit, expected) in enumerate(faults):
+        outcome, _, line = expected.partition(" ")
+        try:
+            arguments_list, environment = command(check, edit, index, arguments)
+            result = subprocess.run(arguments_list, env=environment, capture_output=True, text=True, timeout=900)
+            code, output = result.returncode, result.stdout + result.stderr
+        except (OSError, ValueError, KeyError, AttributeError, subprocess.TimeoutExpired) as error:
+            print(f"FAIL {check} '{name}': {edit} can't be made or run ({error})")
+            passed = False
+            continue
+        with open(os.path.join(arguments.out, f"{check}_{index}.log"), "w") as log:
+            log.write(output)
+        wanted_code = 0 if outcome == "pass" else 1
+        seen = line in output
+        verdict_passed = re.search(r"^[A-Z ]+ PASS:", output, re.M) is not None
+        ok = code == wanted_code and seen and verdict_passed == (outcome == "pass")
+        passed &= ok
+        print(f"{'PASS' if ok else 'FAIL'} {check} '{name}': {edit}, check exits {code} (wanted {wanted_code}), "
+              f"'{line}' {'printed' if seen else 'not printed'}")
+
+    print("SELFTEST PASS" if passed else "SELFTEST FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
