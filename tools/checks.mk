@@ -1,39 +1,138 @@
 # The project's own checks beside the sign-off command; the project's Makefile includes this file.
-#   xcheck                    Poppy, four-state run of tb/txs_xcheck_tb.sv on the RTL
-#   check-floorplan           placed DEF and flow/config.mk against the floorplan and scan plan
-#   check-floorplan-selftest  the same check on damaged copies from tests/cases/floorplan_faults.txt
-#   gated-flops, vt-share     synthesized netlist and placed DEF
+#   checks           every check in CHECKS on the final layout, or on the placed one with CHECKS_LAYOUT=place
+#   checks-selftest  every self-test in CHECKS_SELFTESTS: damaged copies and written inputs that must fail
+#   xcheck           Poppy, four-state run of tb/txs_xcheck_tb.sv on the RTL and on the layout's netlist
+#   check-floorplan  the layout's DEF and flow/config.mk against the floorplan and scan plan
+#   utilization      starting utilization of the outline and cell utilization of the layout
+#   gated-flops      flops behind clock gates in the layout's netlist
+#   vt-share         SLVT cells in the layout's DEF
 
 CHECKS_BUILD ?= build/checks
+CHECKS_FLOW ?= build/flow
+CHECKS_LAYOUT ?= final
 CHECKS_RTL ?= rtl/txs_pkg.sv $(filter-out rtl/txs_pkg.sv,$(wildcard rtl/*.sv))
-CHECKS_DEF ?= build/flow/txs_place.def
-CHECKS_DESIGNS ?= build/flow/synth/txs.v $(CHECKS_DEF)
+CHECKS_SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/txs.v
+CHECKS_DEF ?= $(CHECKS_FLOW)/txs_$(CHECKS_LAYOUT).def
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: checks xcheck check-floorplan check-floorplan-selftest gated-flops vt-share
-checks: xcheck check-floorplan check-floorplan-selftest gated-flops vt-share
+# The placed layout has no netlist of its own, so the synthesized one stands in for it there.
+ifeq ($(CHECKS_LAYOUT),place)
+CHECKS_NETLIST ?= $(CHECKS_SYNTH_NETLIST)
+CHECKS_DESIGNS ?= $(CHECKS_NETLIST) $(CHECKS_DEF)
+else
+CHECKS_NETLIST ?= $(CHECKS_FLOW)/orfs/results/asap7/txs/base/6_final.v
+CHECKS_DESIGNS ?= $(CHECKS_NETLIST)
+endif
 
-xcheck:
-	mkdir -p $(CHECKS_BUILD)
-	poppy sim $(CHECKS_RTL) $(wildcard tb/models/*.sv) tb/txs_xcheck_tb.sv --top txs_xcheck_tb \
-	  > $(CHECKS_BUILD)/xcheck.log 2>&1 || (tail -20 $(CHECKS_BUILD)/xcheck.log; exit 1)
-	grep -q "^BENCH PASS" $(CHECKS_BUILD)/xcheck.log || (tail -20 $(CHECKS_BUILD)/xcheck.log; exit 1)
-	tail -1 $(CHECKS_BUILD)/xcheck.log
+# Every check and self-test runs, and the target fails after the last one if any failed. More
+# checks join with CHECKS += NAME from any included file (the scan shift simulation, and the
+# clock-tree check under ifeq ($(CHECKS_LAYOUT),final), since the placed layout has no tree).
+CHECKS += xcheck check-floorplan utilization gated-flops vt-share
+CHECKS_SELFTESTS += xcheck-selftest check-floorplan-selftest utilization-selftest gated-flops-selftest \
+  vt-share-selftest power-ratio-selftest
+
+.PHONY: checks checks-selftest xcheck xcheck-selftest check-floorplan check-floorplan-selftest utilization \
+  utilization-selftest gated-flops gated-flops-selftest vt-share vt-share-selftest
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL on the $(CHECKS_LAYOUT) layout:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS on the $(CHECKS_LAYOUT) layout: $(CHECKS)"
+
+checks-selftest:
+	@failed=""; \
+	for selftest in $(CHECKS_SELFTESTS); do \
+	  echo "== $$selftest"; \
+	  $(MAKE) --no-print-directory $$selftest || failed="$$failed $$selftest"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS SELFTEST FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS SELFTEST PASS: $(CHECKS_SELFTESTS)"
+
+# Kit cell models for the netlist run. The kit has RVT models only; the other flavours are the
+# same cells under their own names.
+XCHECK_CELLS = $(CHECKS_BUILD)/cells
+XCHECK_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+$(XCHECK_CELLS)/models.txt: $(XCHECK_KIT_MODELS)
+	test -n "$(XCHECK_KIT_MODELS)" || (echo "xcheck: no cell models in $(FLOW_HOME)"; exit 1)
+	rm -rf $(XCHECK_CELLS)
+	mkdir -p $(XCHECK_CELLS)
+	for model in $(XCHECK_KIT_MODELS); do \
+	  name=$$(basename $$model); \
+	  cp $$model $(XCHECK_CELLS)/$$name; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(XCHECK_CELLS)/$$(echo $$name | sed s/_RVT_/_LVT_/); \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(XCHECK_CELLS)/$$(echo $$name | sed s/_RVT_/_SLVT_/); \
+	done
+	ls $(XCHECK_CELLS)/*.v > $@
+
+XCHECK_RTL_SOURCES = $(CHECKS_RTL) $(wildcard tb/models/*.sv) tb/txs_xcheck_tb.sv
+XCHECK_NETLIST_SOURCES = -nospecify $$(cat $(XCHECK_CELLS)/models.txt) tb/models/fakeram_256x128.sv \
+  tb/models/fakeregfile_64x64.sv $(CHECKS_NETLIST) tb/txs_xcheck_tb.sv
+XCHECK_RUN = poppy sim --top txs_xcheck_tb --threads 4
+
+# the RTL, then the layout's netlist from unknown registers
+xcheck: $(XCHECK_CELLS)/models.txt
+	@mkdir -p $(CHECKS_BUILD)
+	@$(XCHECK_RUN) $(XCHECK_RTL_SOURCES) > $(CHECKS_BUILD)/xcheck_rtl.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/xcheck_rtl.log; echo "XCHECK FAIL: RTL"; exit 1; }
+	@grep -q "^BENCH PASS" $(CHECKS_BUILD)/xcheck_rtl.log || { tail -20 $(CHECKS_BUILD)/xcheck_rtl.log; echo "XCHECK FAIL: RTL"; exit 1; }
+	@test -f $(CHECKS_NETLIST) || { echo "XCHECK FAIL: no netlist $(CHECKS_NETLIST)"; exit 1; }
+	@$(XCHECK_RUN) $(XCHECK_NETLIST_SOURCES) > $(CHECKS_BUILD)/xcheck_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/xcheck_netlist.log; echo "XCHECK FAIL: $(CHECKS_NETLIST)"; exit 1; }
+	@grep -q "^BENCH PASS" $(CHECKS_BUILD)/xcheck_netlist.log \
+	  || { tail -20 $(CHECKS_BUILD)/xcheck_netlist.log; echo "XCHECK FAIL: $(CHECKS_NETLIST)"; exit 1; }
+	@echo "XCHECK PASS: no control output unknown after reset, in the RTL and in $(CHECKS_NETLIST)"
+
+# bench variants from tests/cases/xcheck_faults.txt, each of which the netlist run must fail
+xcheck-selftest: $(XCHECK_CELLS)/models.txt
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@test -f $(CHECKS_NETLIST) || { echo "SELFTEST FAIL: no netlist $(CHECKS_NETLIST)"; exit 1; }
+	@status=0; index=0; \
+	while IFS='|' read -r fault plusargs; do \
+	  case "$$fault" in ''|'#'*) continue ;; esac; \
+	  index=$$((index + 1)); \
+	  log=$(CHECKS_BUILD)/selftest/xcheck_$$index.log; \
+	  $(XCHECK_RUN) $(XCHECK_NETLIST_SOURCES) $$plusargs > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && ! grep -q "^BENCH PASS" $$log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict xcheck '$$(echo $$fault)':$$plusargs, bench exits $$code, $$(grep -c 'is unknown' $$log) unknown values"; \
+	done < tests/cases/xcheck_faults.txt; \
+	[ $$index -gt 0 ] || { echo "SELFTEST FAIL: tests/cases/xcheck_faults.txt lists no variant"; exit 1; }; \
+	[ $$status -eq 0 ] && echo "SELFTEST PASS" || { echo "SELFTEST FAIL"; exit 1; }
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(CHECKS_DEF) --config flow/config.mk
 
+# The floorplan's faults are planted in the placed DEF even for the final layout: they are the same
+# in both, and eight reads of the routed DEF's wiring take minutes.
 check-floorplan-selftest:
-	python3 scripts/check_floorplan_selftest.py $(CHECKS_DEF) --out $(CHECKS_BUILD)/faults
+	python3 scripts/check_floorplan_selftest.py $(CHECKS_FLOW)/txs_place.def --out $(CHECKS_BUILD)/faults
+
+utilization:
+	python3 scripts/utilization.py $(CHECKS_DEF) --netlist $(CHECKS_SYNTH_NETLIST) --config flow/config.mk
 
 gated-flops:
 	mkdir -p $(CHECKS_BUILD)
 	for design in $(CHECKS_DESIGNS); do \
 	  DESIGN_FILE=$$design FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/gated_flops.tcl \
 	    > $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log 2>&1; status=$$?; \
-	  echo "$$design: $$(tail -1 $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log)"; \
-	  [ $$status -eq 0 ] || exit 1; \
+	  echo "$$design: $$(grep -E '^FIGURE|^GATED FLOPS' $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log | tr '\n' ' ')"; \
+	  [ $$status -eq 0 ] || { tail -3 $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log; exit 1; }; \
 	done
 
 vt-share:
-	for design in $(CHECKS_DESIGNS); do echo $$design; python3 scripts/vt_share.py $$design || exit 1; done
+	python3 scripts/vt_share.py $(CHECKS_DEF)
+
+# damaged copies of the layout from tests/cases/checks_faults.txt
+CHECKS_SELFTEST_RUN = python3 scripts/checks_selftest.py --out $(CHECKS_BUILD)/selftest --def-file $(CHECKS_DEF) \
+  --netlist $(CHECKS_NETLIST) --synth-netlist $(CHECKS_SYNTH_NETLIST)
+
+utilization-selftest:
+	$(CHECKS_SELFTEST_RUN) --check utilization
+
+gated-flops-selftest:
+	$(CHECKS_SELFTEST_RUN) --check gated-flops
+
+vt-share-selftest:
+	$(CHECKS_SELFTEST_RUN) --check vt-share
