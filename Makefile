@@ -15,7 +15,8 @@ layout-checks: model-test
 	$(MAKE) -j1 place
 	$(MAKE) -j1 early
 	$(MAKE) -j1 equiv
-	$(MAKE) -j1 checks
+	$(MAKE) -j1 checks CHECKS_LAYOUT=place
+	$(MAKE) -j1 checks-selftest CHECKS_LAYOUT=place
 
 include tools/sim.mk
 include tools/flow.mk
@@ -32,12 +33,15 @@ readme-picture:
 	convert $(FLOW_BUILD)/txs_place.png -resize 600x -colors 32 doc/txs_place.png
 
 # The whole layout from a clean build to GDS, the sign-off command, the project's own checks on
-# it and the power ratios; every part runs, and the target fails if any part failed.
+# it with their self-tests, and the power ratios; every part runs, and the target fails if any
+# part failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) -j1 final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/txs -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -j1 checks || status=1; \
-	$(MAKE) -j3 power || status=1; \
-	exit $$status
+	failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/txs -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) -j1 checks || failed="$$failed checks"; \
+	$(MAKE) -j1 checks-selftest || failed="$$failed checks-selftest"; \
+	$(MAKE) -j3 power || failed="$$failed power"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command, the own checks, their self-tests and the power ratios all passed"
