@@ -140,6 +140,14 @@ def command(check, edit, index, arguments):
         full, quarter, idle = (os.path.join(arguments.cases, log) for log in logs)
         return [python, os.path.join(SCRIPTS, "power_ratio.py"), "--full", full, "--quarter", quarter,
                 "--idle", idle], environment
+    if check == "vcd-activity":
+        kind, dump, scope, start, end = edit.split()
+        if kind != "window":
+            raise ValueError("vcd-activity takes 'window VCD SCOPE START_NS END_NS'")
+        if os.path.exists(base + ".activity"):
+            os.remove(base + ".activity")
+        return [python, os.path.join(SCRIPTS, "vcd_activity.py"), os.path.join(arguments.cases, dump),
+                "--scope", scope, "--start-ns", start, "--end-ns", end, "--out", base + ".activity"], environment
     raise ValueError(f"unknown check {check}")
 
 
@@ -176,6 +184,12 @@ def main():
             arguments_list, environment = command(check, edit, index, arguments)
             result = subprocess.run(arguments_list, env=environment, capture_output=True, text=True, timeout=900)
             code, output = result.returncode, result.stdout + result.stderr
+
+            # the activity table is the output of that check
+            table = os.path.join(arguments.out, f"{check}_{index}.activity")
+            if check == "vcd-activity" and os.path.exists(table):
+                with open(table) as handle:
+                    output += handle.read()
         except (OSError, ValueError, KeyError, AttributeError, subprocess.TimeoutExpired) as error:
             print(f"FAIL {check} '{name}': {edit} can't be made or run ({error})")
             passed = False
@@ -185,6 +199,8 @@ def main():
         wanted_code = 0 if outcome == "pass" else 1
         seen = line in output
         verdict_passed = re.search(r"^[A-Z ]+ PASS:", output, re.M) is not None
+        if check == "vcd-activity":
+            verdict_passed = code == 0
         ok = code == wanted_code and seen and verdict_passed == (outcome == "pass")
         passed &= ok
         print(f"{'PASS' if ok else 'FAIL'} {check} '{name}': {edit}, check exits {code} (wanted {wanted_code}), "

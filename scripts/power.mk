@@ -70,7 +70,7 @@ power: $(POWER_LOGS)
 	python3 scripts/power_ratio.py --full $(POWER_BUILD)/full.power --quarter $(POWER_BUILD)/quarter.power \
 	  --idle $(POWER_BUILD)/idle.power
 
-# the ratio check on the written logs of tests/cases/checks_faults.txt
-.PHONY: power-ratio-selftest
-power-ratio-selftest:
-	python3 scripts/checks_selftest.py --check power-ratio --out $(POWER_BUILD)/selftest
+# the ratio check and the activity table on the written logs and dump of tests/cases/checks_faults.txt
+.PHONY: power-selftest
+power-selftest:
+	python3 scripts/checks_selftest.py --check power-ratio --check vcd-activity --out $(POWER_BUILD)/selftest
