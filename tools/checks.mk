@@ -29,7 +29,7 @@ endif
 # clock-tree check under ifeq ($(CHECKS_LAYOUT),final), since the placed layout has no tree).
 CHECKS += xcheck check-floorplan utilization gated-flops vt-share
 CHECKS_SELFTESTS += xcheck-selftest check-floorplan-selftest utilization-selftest gated-flops-selftest \
-  vt-share-selftest power-ratio-selftest
+  vt-share-selftest power-selftest
 
 .PHONY: checks checks-selftest xcheck xcheck-selftest check-floorplan check-floorplan-selftest utilization \
   utilization-selftest gated-flops gated-flops-selftest vt-share vt-share-selftest
