@@ -35,6 +35,21 @@ def bypass_gates(text):
     return text
 
 
+def ungate_flops(text, percent):
+    """Moves the given share of a netlist's flops onto the clock port, past every clock gate."""
+    pattern = re.compile(r"\b((?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\()(.*?)\);", re.S)
+    flops = list(pattern.finditer(text))
+    wanted = math.ceil(percent / 100.0 * len(flops))
+    if not wanted:
+        raise ValueError("no flop to move")
+    pieces, last = [], 0
+    for match in flops[:wanted]:
+        pins = re.sub(r"\.CLK\([^()]*\)", ".CLK(clk)", match.group(2))
+        pieces += [text[last:match.start()], match.group(1), pins, ");"]
+        last = match.end()
+    return "".join(pieces) + text[last:]
+
+
 def make_slvt(text, percent):
     """Renames logic cells of a DEF to SLVT until the SLVT share is the given percentage."""
     start, end, body = components(text)
@@ -99,6 +114,8 @@ def damaged_copy(source, edit, out, arguments):
     kind, *values = edit.split()
     if kind == "bypass-gates":
         damaged = bypass_gates(original)
+    elif kind == "ungate-flops":
+        damaged = ungate_flops(original, float(values[0]))
     elif kind == "slvt":
         damaged = make_slvt(original, float(values[0]))
     elif kind == "shrink-rows":
