@@ -118,7 +118,9 @@ gated-flops:
 	  DESIGN_FILE=$$design FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/gated_flops.tcl \
 	    > $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log 2>&1; status=$$?; \
 	  echo "$$design: $$(grep -E '^FIGURE|^GATED FLOPS' $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log | tr '\n' ' ')"; \
-	  [ $$status -eq 0 ] || { tail -3 $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log; exit 1; }; \
+	  [ $$status -eq 0 ] || { tail -3 $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log; \
+	    grep -q "^GATED FLOPS FAIL" $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log \
+	      || echo "GATED FLOPS FAIL: $$design can't be judged"; exit 1; }; \
 	done
 
 vt-share:
