@@ -113,8 +113,8 @@ utilization:
 	python3 scripts/utilization.py $(CHECKS_DEF) --netlist $(CHECKS_SYNTH_NETLIST) --config flow/config.mk
 
 gated-flops:
-	mkdir -p $(CHECKS_BUILD)
-	for design in $(CHECKS_DESIGNS); do \
+	@mkdir -p $(CHECKS_BUILD)
+	@for design in $(CHECKS_DESIGNS); do \
 	  DESIGN_FILE=$$design FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/gated_flops.tcl \
 	    > $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log 2>&1; status=$$?; \
 	  echo "$$design: $$(grep -E '^FIGURE|^GATED FLOPS' $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log | tr '\n' ' ')"; \
