@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the own checks on damaged copies of the layout's files and on written power logs, from a list of faults."""
+"""The own checks on damaged copies of the layout and on written inputs, from a list of faults."""
 import argparse
 import math
 import os
