@@ -35,6 +35,17 @@ def bypass_gates(text):
     return text
 
 
+def tie_gates(text):
+    """Every clock gate's enable comes from one tie-high cell."""
+    text, count = re.subn(r"(\bICG\w+_ASAP7_75t_\w+\s+\S+\s*\(.*?\.ENA\()[^()]*(\))",
+                          r"\1selftest_one\2", text, flags=re.S)
+    if not count:
+        raise ValueError("no clock gate found")
+    text = re.sub(r"^(\s*)wire ", r"\1wire selftest_one;\n\1wire ", text, count=1, flags=re.M)
+    return re.sub(r"^(\s*)endmodule", r"\1TIEHIx1_ASAP7_75t_R selftest_tie (.H(selftest_one));\n\1endmodule",
+                  text, count=1, flags=re.M)
+
+
 def ungate_flops(text, percent):
     """Moves the given share of a netlist's flops onto the clock port, past every clock gate."""
     pattern = re.compile(r"\b((?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\()(.*?)\);", re.S)
@@ -114,6 +125,8 @@ def damaged_copy(source, edit, out, arguments):
     kind, *values = edit.split()
     if kind == "bypass-gates":
         damaged = bypass_gates(original)
+    elif kind == "tie-gates":
+        damaged = tie_gates(original)
     elif kind == "ungate-flops":
         damaged = ungate_flops(original, float(values[0]))
     elif kind == "slvt":

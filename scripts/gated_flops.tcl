@@ -20,6 +20,20 @@ if {[string match *.def $design]} {
   link_design txs
 }
 
+# A gate whose enable is tied high never closes.
+proc tied_open {cell} {
+  set enable [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]]
+  if {$enable eq ""} {
+    return 1
+  }
+  foreach driver [get_pins -quiet -of_objects $enable -filter "direction == output"] {
+    if {[string match TIEHI* [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A clock net is gated when its driver is a gate's GCLK, or a buffer or inverter whose input net is gated.
 proc gated {net} {
   global verdict
@@ -32,7 +46,7 @@ proc gated {net} {
     set cell [get_cells -of_objects $driver]
     set master [get_lib_cells -of_objects $cell]
     if {[string match ICG* [get_name $master]] && [get_property $driver lib_pin_name] eq "GCLK"} {
-      set verdict($net) 1
+      set verdict($net) [expr {![tied_open $cell]}]
     } elseif {[get_property $master is_buffer] || [get_property $master is_inverter]} {
       set input [get_pins -of_objects $cell -filter "direction == input"]
       set verdict($net) [gated [get_name [get_nets -of_objects $input]]]
