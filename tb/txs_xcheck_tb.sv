@@ -56,6 +56,7 @@ module txs_xcheck_tb;
 
   // unknown outputs
   int errors = 0;
+  int checked_cycles = 0;
   logic checking = 1'b0;
 
   task automatic expect_known(input string name, input logic [127:0] value);
@@ -74,6 +75,7 @@ module txs_xcheck_tb;
       $finish;
     end
     if (checking) begin
+      checked_cycles++;
       expect_known("resid_ready", resid_ready);
       expect_known("result_valid", result_valid);
       expect_known("s_axi_awready", s_axi_awready);
@@ -262,6 +264,8 @@ module txs_xcheck_tb;
     repeat (50) @(posedge axi_clk);
     expect_read(12'h00c, 32'd1);
 
+    $display("FIGURE xcheck_checked_cycles %0d", checked_cycles);
+    $display("FIGURE xcheck_unknown_values %0d", errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
