@@ -83,7 +83,9 @@ xcheck: $(XCHECK_CELLS)/models.txt
 	  || { tail -20 $(CHECKS_BUILD)/xcheck_netlist.log; echo "XCHECK FAIL: $(CHECKS_NETLIST)"; exit 1; }
 	@grep -q "^BENCH PASS" $(CHECKS_BUILD)/xcheck_netlist.log \
 	  || { tail -20 $(CHECKS_BUILD)/xcheck_netlist.log; echo "XCHECK FAIL: $(CHECKS_NETLIST)"; exit 1; }
-	@echo "XCHECK PASS: no control output unknown after reset, in the RTL and in $(CHECKS_NETLIST)"
+	@echo "XCHECK PASS: no control output unknown after reset, in the RTL over $$(awk '$$2 == "xcheck_checked_cycles" {print $$3}' \
+	  $(CHECKS_BUILD)/xcheck_rtl.log) cycles and in $(CHECKS_NETLIST) over $$(awk '$$2 == "xcheck_checked_cycles" {print $$3}' \
+	  $(CHECKS_BUILD)/xcheck_netlist.log) cycles"
 
 # bench variants from tests/cases/xcheck_faults.txt, each of which the netlist run must fail
 xcheck-selftest: $(XCHECK_CELLS)/models.txt
