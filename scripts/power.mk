@@ -74,3 +74,29 @@ power: $(POWER_LOGS)
 .PHONY: power-selftest
 power-selftest:
 	python3 scripts/checks_selftest.py --check power-ratio --check vcd-activity --out $(POWER_BUILD)/selftest
+
+# The chain on the routed layout, from damaged activity: the full-load activity given as the idle
+# run's must fail the ratio check, and activity whose cost-engine registers are renamed must fail
+# the power analysis. Each is a power analysis of some minutes, so make signoff runs this and
+# power-selftest does not.
+POWER_SELFTEST = $(POWER_BUILD)/selftest
+POWER_ANALYSIS = POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl
+
+.PHONY: power-selftest-layout
+power-selftest-layout: $(POWER_BUILD)/full.power $(POWER_BUILD)/quarter.power $(POWER_BUILD)/idle.activity
+	@mkdir -p $(POWER_SELFTEST)
+	@sed 's/^u_cost_engine\./u_renamed./' $(POWER_BUILD)/idle.activity > $(POWER_SELFTEST)/renamed.activity
+	@POWER_RUN=idle POWER_ACTIVITY=$(POWER_BUILD)/full.activity $(POWER_ANALYSIS) > $(POWER_SELFTEST)/idle_from_full.power 2>&1 & \
+	POWER_RUN=idle POWER_ACTIVITY=$(POWER_SELFTEST)/renamed.activity $(POWER_ANALYSIS) > $(POWER_SELFTEST)/renamed.power 2>&1 & \
+	wait
+	@status=0; \
+	python3 scripts/power_ratio.py --full $(POWER_BUILD)/full.power --quarter $(POWER_BUILD)/quarter.power \
+	  --idle $(POWER_SELFTEST)/idle_from_full.power > $(POWER_SELFTEST)/idle_from_full.ratio 2>&1; code=$$?; \
+	if [ $$code -eq 1 ] && grep -q "^POWER RATIO FAIL: idle is" $(POWER_SELFTEST)/idle_from_full.ratio; then \
+	  echo "PASS full-load activity as the idle run's: $$(grep '^FIGURE idle_pct' $(POWER_SELFTEST)/idle_from_full.ratio), ratio check exits 1"; \
+	else echo "FAIL full-load activity as the idle run's: ratio check exits $$code"; status=1; fi; \
+	if grep -q "^POWER FAIL: only" $(POWER_SELFTEST)/renamed.power && ! grep -q "^POWER run" $(POWER_SELFTEST)/renamed.power; then \
+	  echo "PASS renamed cost-engine registers: $$(grep '^POWER registers matched' $(POWER_SELFTEST)/renamed.power)"; \
+	else echo "FAIL renamed cost-engine registers: the power analysis gives a figure"; status=1; fi; \
+	[ $$status -eq 0 ] && echo "SELFTEST PASS" || { echo "SELFTEST FAIL"; exit 1; }
