@@ -33,8 +33,8 @@ readme-picture:
 	convert $(FLOW_BUILD)/txs_place.png -resize 600x -colors 32 doc/txs_place.png
 
 # The whole layout from a clean build to GDS, the sign-off command, the project's own checks on
-# it with their self-tests, and the power ratios; every part runs, and the target fails if any
-# part failed.
+# it and the power ratios, each with its self-tests; every part runs, and the target fails if
+# any part failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) -j1 final
@@ -43,5 +43,6 @@ signoff:
 	$(MAKE) -j1 checks || failed="$$failed checks"; \
 	$(MAKE) -j1 checks-selftest || failed="$$failed checks-selftest"; \
 	$(MAKE) -j3 power || failed="$$failed power"; \
+	$(MAKE) -j1 power-selftest-layout || failed="$$failed power-selftest-layout"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off command, the own checks, their self-tests and the power ratios all passed"
