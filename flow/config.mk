@@ -49,8 +49,10 @@ export PDN_TCL = $(TXS_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement: the scan chains are stitched by location after the placement without pins, so that
+# pin placement sees them
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TXS_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TXS_ROOT)/flow/soften_keepouts.tcl
 
 # clock tree: macro clock pins join the register tree, then the port budgets are read again

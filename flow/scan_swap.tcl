@@ -5,17 +5,25 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 
+# The reset synchronizers stay plain flops, so that no chain passes through a synchronizer stage.
+set synchronizers {^u_(core|axi)_reset_sync\.}
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$} $name -> size flavour]} continue
+  set inst_name [$inst getName]
+  if {[regexp $synchronizers $inst_name]} {
+    incr kept
+    continue
+  }
   set twin [$db findMaster SDFH${size}_$flavour]
 
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
-  set inst_name [$inst getName]
   odb::dbInst_destroy $inst
 
   set inst [odb::dbInst_create $block $twin $inst_name]
@@ -32,4 +40,4 @@ foreach inst [$block getInsts] {
   [$inst findITerm SI] connect $shift_in
   incr swapped
 }
-puts "Scan flops: $swapped swapped to SDFH"
+puts "Scan flops: $swapped swapped to SDFH, $kept synchronizer flops kept"

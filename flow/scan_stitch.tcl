@@ -1,0 +1,134 @@
+# Scan chains by location after the first global placement: seven on clk and one on axi_clk.
+# Each domain's flops are cut into strips from west to east with equal counts, one strip a chain,
+# and the chain runs up and down vertical bands of its strip, so that it starts and ends near the
+# south edge. Pin placement then puts each chain's ports beside its ends.
+set block [ord::get_db_block]
+set chain_clocks {clk clk clk clk clk clk clk axi_clk}
+
+# clock port of a net, through buffers, inverters and clock gates
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# flops by clock domain
+set domains [dict create clk {} axi_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $clock]} {
+    utl::error FLW 901 "Scan flop [$inst getName] has its clock from '$clock', not from clk or axi_clk"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $clock [list $inst [$box xCenter] [$box yCenter]]
+}
+
+# chains of each domain: strips of balanced counts from west to east, then serpentine bands inside
+# each strip
+set chains [dict create]
+foreach clock {clk axi_clk} {
+  set indices [lsearch -all $chain_clocks $clock]
+  set count [llength $indices]
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set total [llength $flops]
+  set start 0
+  set strip 0
+  foreach index $indices {
+    set size [expr {$total / $count + ($strip < $total % $count ? 1 : 0)}]
+    incr strip
+    set members [lrange $flops $start [expr {$start + $size - 1}]]
+    incr start $size
+
+    set west [lindex $members 0 1]
+    set east [lindex $members end 1]
+    set ys [lsort -integer [lmap flop $members {lindex $flop 2}]]
+    set width [expr {max($east - $west, 1)}]
+    set height [expr {max([lindex $ys end] - [lindex $ys 0], 1)}]
+    # A band of about sqrt(3 A / n) keeps the sum of band lengths and steps inside bands least.
+    set band_width [expr {sqrt(3.0 * $width * $height / $size)}]
+    set bands [expr {2 * max(1, round($width / $band_width / 2))}]
+
+    set keyed {}
+    foreach flop $members {
+      set band [expr {min($bands - 1, int(($bands * ([lindex $flop 1] - $west)) / $width))}]
+      set y [lindex $flop 2]
+      lappend keyed [list [lindex $flop 0] $band [expr {$band % 2 ? -$y : $y}]]
+    }
+    set order [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    dict set chains $index [list $clock [lmap flop $order {lindex $flop 0}]]
+  }
+}
+
+# stitching: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# Scan chains written by flow/scan_stitch.tcl: index, ports, clock, flops and inversions,"
+puts $chain_file "# then the flops from scan_in to scan_out. Every SDFH inverts, since it has only QN."
+set wire 0
+set lengths {}
+foreach index [lsort -integer [dict keys $chains]] {
+  lassign [dict get $chains $index] clock members
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $bterm connect $net
+  }
+  set previous ""
+  set position 0
+  foreach inst $members {
+    set shift_in [$inst findITerm SI]
+    $shift_in disconnect
+    $shift_in connect $net
+    if {$previous ne ""} {
+      set wire [expr {$wire + abs([[$inst getBBox] xCenter] - [[$previous getBBox] xCenter])
+                            + abs([[$inst getBBox] yCenter] - [[$previous getBBox] yCenter])}]
+    }
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${index}_$position"]
+      $output connect $net
+    }
+    set previous $inst
+    incr position
+  }
+
+  # The RTL's constant reaches scan_out through a buffer, which now takes the last QN instead. It
+  # moves beside that flop, so that pin placement puts the port there and not by the tie cell.
+  set driver [[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 902 "scan_out\[$index\] is not driven by a buffer"
+  }
+  set buffer [$driver getInst]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[$previous getLocation]
+
+  puts $chain_file "chain $index scan_in\[$index\] scan_out\[$index\] $clock [llength $members] [llength $members]"
+  foreach inst $members {
+    puts $chain_file "  [$inst getName]"
+  }
+  lappend lengths $index [llength $members]
+}
+close $chain_file
+
+puts "Scan chains: [join [lmap {index length} $lengths {string cat $index ": " $length}] {, }] flops;\
+  [expr {round($wire / [$block getDbUnitsPerMicron])}] um between neighbours"
