@@ -32,6 +32,8 @@ CLOCK_PINS = ("clk", "axi_clk", "rst_n", "axi_rst_n")
 
 # scan plan
 CHAIN_DOMAINS = ["clk"] * 7 + ["axi_clk"]
+SYNCHRONIZER = re.compile(r"^\\?u_(core|axi)_reset_sync\.")
+SYNCHRONIZER_FLOPS = 4
 CHAIN_BUFFERS = ("BUF", "INV", "HB")
 CLOCK_CELLS = {"BUF": "A", "INV": "A", "HB": "A", "CKINV": "A", "ICG": "CLK"}
 
@@ -297,8 +299,11 @@ def check_scan(design, masters):
             pins_of[instance][pin] = net
 
     flops = [name for name, c in components.items() if c[0].startswith("SDFH")]
-    plain = [name for name, c in components.items() if c[0].startswith("DFFHQN")]
-    report(flops and not plain, "scan flops", f"{len(flops)} SDFH, {len(plain)} DFFHQN left unswapped")
+    plain = sorted(name for name, c in components.items() if c[0].startswith("DFF"))
+    strangers = [name for name in plain if not SYNCHRONIZER.match(name)]
+    report(flops and not strangers and len(plain) == SYNCHRONIZER_FLOPS, "scan flops",
+           f"{len(flops)} SDFH, {len(plain)} plain flops (specification: the {SYNCHRONIZER_FLOPS} reset "
+           f"synchronizer flops alone)" + (f", others: {' '.join(strangers[:3])}" if strangers else ""))
 
     def clock_input(instance):
         master = components[instance][0] if instance in components else ""
@@ -343,12 +348,16 @@ def check_scan(design, masters):
                     queue.extend(n for p, n in pins_of[instance].items() if p == "Y" and n not in seen)
         return found
 
+    ports = sorted(name for name in design["pins"] if re.fullmatch(r"scan_(in|out)\[\d+\]", name))
+    expected = sorted(f"scan_{side}[{k}]" for side in ("in", "out") for k in range(len(CHAIN_DOMAINS)))
+    report(ports == expected, "scan ports", f"{len(ports) // 2} scan_in and scan_out pairs"
+           f" (specification {len(CHAIN_DOMAINS)})")
+
     scan_nets = [design["pins"][f"scan_in[{k}]"].get("net") if f"scan_in[{k}]" in design["pins"] else None
                  for k in range(len(CHAIN_DOMAINS))]
     stitched = design["scanchains"] or any(nets.get(net) and len(nets[net]) > 1 for net in scan_nets if net)
     if not stitched:
-        print("NOT JUDGED scan chains: not stitched yet (no SCANCHAINS section and no scan_in port drives a cell), "
-              "so the chain count, clock domains and balance wait for the stitched layout")
+        report(False, "scan chains", "not stitched (no SCANCHAINS section and no scan_in port drives a cell)")
         return
 
     lengths = defaultdict(list)
@@ -378,6 +387,9 @@ def check_scan(design, masters):
     for clock, counts in sorted(lengths.items()):
         report(max(counts) - min(counts) <= 1, f"scan balance {clock}",
                f"chains of {min(counts)} to {max(counts)} flops (within one flop)")
+    synchronizers = sorted(name for name in on_chains if SYNCHRONIZER.match(name))
+    report(not synchronizers, "scan synchronizers", f"{len(synchronizers)} reset synchronizer flops on a chain"
+           + (f": {' '.join(synchronizers[:2])}" if synchronizers else ""))
     missing = len(set(flops) - on_chains)
     report(missing == 0, "scan coverage", f"{missing} of {len(flops)} scan flops on no chain")
 
