@@ -79,6 +79,7 @@ early:
 # its own folder, so it runs in the build folder's real path with its inputs one folder below.
 # The placement, the synthesis stages and the reference have to come from one synthesis: the
 # reference is made from that synthesis's copy of the RTL, and RTL files changed since are listed.
+# scan_out comes off both designs, since the RTL ties it low and the stitched chains drive it.
 SYNTH_COPIES = for file in $$(cat $(SYNTH_SOURCES)/sources.txt); do echo $(SYNTH_SOURCES)/$$(basename $$file); done
 EQUIV_DIR = $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)/equiv
 comma = ,
@@ -93,8 +94,8 @@ equiv:
 	  cmp -s $$file $(SYNTH_SOURCES)/$$(basename $$file) || echo "equiv: $$file has changed since synthesis"; \
 	done | tee $(EQUIV_DIR)/rtl_changed.txt
 	FLOW_NETLIST=$(EQUIV_DIR)/in/txs_place.v laypnr -exit -no_splash -db $(ORFS_RESULTS)/3_place.odb \
-	  flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
-	gatesyn ref --top txs $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQUIV_DIR)/in/txs_ref.v \
+	  flow/write_netlist_without_scan_out.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
+	gatesyn ref --top txs $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/txs_ref.v \
 	  --findings $(EQUIV_DIR)/in/txs_ref.findings $$($(SYNTH_COPIES)) > $(EQUIV_DIR)/ref.log 2>&1
 	sed -e "s|LIBERTY_FILES|$(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
 	  -e "s|THREADS|$(FLOW_THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
