@@ -21,6 +21,7 @@ layout-checks: model-test
 include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/scan.mk
 include scripts/power.mk
 
 # testbench, coverage, mutants and the locked limits
