@@ -4,6 +4,7 @@
 # south edge. Pin placement then puts each chain's ports beside its ends.
 set block [ord::get_db_block]
 set chain_clocks {clk clk clk clk clk clk clk axi_clk}
+set window_height [expr {8 * [$block getDbUnitsPerMicron]}]
 
 # clock port of a net, through buffers, inverters and clock gates
 proc clock_port {net} {
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 901 "Scan flop [$inst getName] has its clock from '$clock', not from clk or axi_clk"
   }
   set box [$inst getBBox]
-  dict lappend domains $clock [list $inst [$box xCenter] [$box yCenter]]
+  dict lappend domains $clock [list $inst [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
 }
 
 # chains of each domain: strips of balanced counts from west to east, then serpentine bands inside
@@ -66,14 +67,31 @@ foreach clock {clk axi_clk} {
     set band_width [expr {sqrt(3.0 * $width * $height / $size)}]
     set bands [expr {2 * max(1, round($width / $band_width / 2))}]
 
-    set keyed {}
+    # Neighbours under one clock gate see little skew, so they need fewer hold buffers on the
+    # shift path. Inside each window of a band the chain takes one gate's flops after another,
+    # gates in the order of their mean height there.
+    set windows [dict create]
     foreach flop $members {
-      set band [expr {min($bands - 1, int(($bands * ([lindex $flop 1] - $west)) / $width))}]
-      set y [lindex $flop 2]
-      lappend keyed [list [lindex $flop 0] $band [expr {$band % 2 ? -$y : $y}]]
+      lassign $flop inst x y gate
+      set band [expr {min($bands - 1, int(($bands * ($x - $west)) / $width))}]
+      set direction [expr {$band % 2 ? -1 : 1}]
+      set window [list $band [expr {$direction * int(floor(double($y) / $window_height))}]]
+      dict lappend windows $window [list $inst $gate [expr {$direction * $y}]]
     }
-    set order [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-    dict set chains $index [list $clock [lmap flop $order {lindex $flop 0}]]
+    set order {}
+    foreach window [lsort -integer -index 0 [lsort -integer -index 1 [dict keys $windows]]] {
+      set window_flops [dict get $windows $window]
+      set heights [dict create]
+      foreach flop $window_flops {
+        dict lappend heights [lindex $flop 1] [lindex $flop 2]
+      }
+      set ranked [lmap flop $window_flops {
+        set ys [dict get $heights [lindex $flop 1]]
+        list [lindex $flop 0] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] [lindex $flop 2]
+      }]
+      lappend order {*}[lmap flop [lsort -real -index 1 [lsort -integer -index 2 $ranked]] {lindex $flop 0}]
+    }
+    dict set chains $index [list $clock $order]
   }
 }
 
@@ -82,6 +100,7 @@ set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# Scan chains written by flow/scan_stitch.tcl: index, ports, clock, flops and inversions,"
 puts $chain_file "# then the flops from scan_in to scan_out. Every SDFH inverts, since it has only QN."
 set wire 0
+set gate_changes 0
 set lengths {}
 foreach index [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $index] clock members
@@ -100,6 +119,9 @@ foreach index [lsort -integer [dict keys $chains]] {
     if {$previous ne ""} {
       set wire [expr {$wire + abs([[$inst getBBox] xCenter] - [[$previous getBBox] xCenter])
                             + abs([[$inst getBBox] yCenter] - [[$previous getBBox] yCenter])}]
+      if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        incr gate_changes
+      }
     }
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -131,4 +153,5 @@ foreach index [lsort -integer [dict keys $chains]] {
 close $chain_file
 
 puts "Scan chains: [join [lmap {index length} $lengths {string cat $index ": " $length}] {, }] flops;\
-  [expr {round($wire / [$block getDbUnitsPerMicron])}] um between neighbours"
+  [expr {round($wire / [$block getDbUnitsPerMicron])}] um between neighbours, $gate_changes of them on\
+  different clock gates"
