@@ -1,7 +1,4 @@
-# Scan chains by location after the first global placement: seven on clk and one on axi_clk.
-# Each domain's flops are cut into strips from west to east with equal counts, one strip a chain,
-# and the chain runs up and down vertical bands of its strip, so that it starts and ends near the
-# south edge. Pin placement then puts each chain's ports beside its ends.
+# Scan chains by location, after the placement without pins
 set block [ord::get_db_block]
 set chain_clocks {clk clk clk clk clk clk clk axi_clk}
 set window_height [expr {8 * [$block getDbUnitsPerMicron]}]
@@ -42,8 +39,9 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $inst [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
 }
 
-# chains of each domain: strips of balanced counts from west to east, then serpentine bands inside
-# each strip
+# Each domain's flops are cut into strips of equal counts from west to east, one strip a chain.
+# A chain runs up and down an even number of bands, so that both its ends lie near the south edge,
+# where pin placement then puts its ports.
 set chains [dict create]
 foreach clock {clk axi_clk} {
   set indices [lsearch -all $chain_clocks $clock]
