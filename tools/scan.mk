@@ -54,3 +54,10 @@ scan-shift-selftest: scan-cells
 	done < $(SCAN_BUILD)/faults.txt; \
 	[ $$(wc -l < $(SCAN_BUILD)/faults.txt) -gt 0 ] || status=1; \
 	if [ $$status -eq 0 ]; then echo "SELFTEST PASS"; else echo "SELFTEST FAIL"; exit 1; fi
+
+# The routed netlist holds the chains with their buffers, so the simulation joins the own checks
+# on the final layout only.
+ifeq ($(CHECKS_LAYOUT),final)
+CHECKS += scan-shift
+CHECKS_SELFTESTS += scan-shift-selftest
+endif
