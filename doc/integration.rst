@@ -34,8 +34,7 @@ Views
        block with extracted parasitics. They include the clock insertion delay.
    * - Netlist
      - ``txs.v``
-     - Final netlist. The flops are scan flops, but the chains are not stitched yet, and
-       each scan input takes its own flop's output.
+     - Final netlist, with the scan chains stitched.
    * - SPEF
      - ``txs.spef``
      - Parasitics of the routed block
@@ -154,8 +153,11 @@ Scan
 Scan uses ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 are on ``clk``
 and chain 7 is on ``axi_clk``, and the chains are balanced within each clock. Shift runs at
 100 MHz on both clocks. While ``scan_en`` is high every clock gate in the block is open. The
-scan flops have an inverting output, so a chain's polarity depends on its length. The
-lengths and polarities come from the stitched netlist and are to be measured. The four reset
+scan flops have an inverting output, so a chain's polarity depends on its length. Chains 0 to
+5 hold 1,540 flops each and chain 6 holds 1,539, so chain 6 inverts and the others do not.
+Chain 7 holds 2,712 flops, both configuration sets among them, and sets the shift length of
+2,712 cycles. ``flow/scan_stitch.tcl`` writes the order of every chain into
+``scan_chains.txt`` beside the final netlist. The four reset
 synchronizer flops are not on any chain, and ``rst_n`` and ``axi_rst_n`` should be held high
 during shift and capture.
 

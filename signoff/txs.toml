@@ -59,7 +59,7 @@ output_pct = [0.0, 50.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after the placement without pins"
 
 # reset inputs
 [[crossing]]
@@ -82,12 +82,12 @@ reason = "no register has a field above bit 27"
 [[allow]]
 what = "unread_input"
 names = ["scan_in"]
-reason = "the scan chains are not stitched yet, so the scan ports stay unconnected"
+reason = "the RTL leaves the scan ports to the layout, which stitches the chains after the placement without pins"
 
 [[allow]]
 what = "constant_output"
 names = ["scan_out"]
-reason = "the scan chains are not stitched yet, so the scan ports stay unconnected"
+reason = "the RTL ties scan_out low and leaves the chains to the layout, which stitches them after the placement without pins"
 
 # the specification's clock targets, which match the pipe's clock spine
 [[goal]]
