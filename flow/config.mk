@@ -55,7 +55,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TXS_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TXS_ROOT)/flow/soften_keepouts.tcl
 
-# clock tree: macro clock pins join the register tree, then the port budgets are read again
+# clock tree: trunks, H-trees and tap drivers come first, and cts_before.tcl hands the tap nets to
+# the flow's tree step in CTS_ARGS; then macro clock pins join the tree, delay buffers balance it
+# and the port budgets are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TXS_ROOT)/flow/cts_before.tcl
 export POST_CTS_TCL = $(TXS_ROOT)/flow/cts_after.tcl

@@ -1,71 +1,42 @@
-# After the tree: each macro clock pin joins the leaf net of its clock whose nearest register lies
-# closest to the pin, so that the macro is clocked with the flops around it. Then the constraints
-# are read again, so that port budgets count from the built tree, and timing is repaired.
-proc leaf_nets {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^ICG} [[$inst getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
+# After the tree: each macro clock pin joins its own gate's tree (or that of a copy of the gate),
+# then delay buffers bring every branch to one insertion target for both clocks. Then the
+# constraints are read again, so that port budgets count from the built tree, and timing is repaired.
+
+# nets of a tree below a net, through buffers
+proc tree_nets {root} {
+  set found [list $root]
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_nets [[$inst findITerm Y] getNet]]
     }
   }
-  return $leaves
+  return $found
 }
 
 proc distance_to_net {x y net} {
   set nearest inf
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK"} continue
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    lassign [location [$iterm getInst]] sink_x sink_y
     set nearest [expr {min($nearest, abs($sink_x - $x) + abs($sink_y - $y))}]
   }
   return $nearest
 }
 
 # Each macro gets a clock buffer of its own beside its pins, because a leaf buffer that also drove
-# the macros' clock pins broke the slew and capacitance limits.
+# the macros' clock pins broke the slew and capacitance limits. The buffer takes the earliest net of
+# the gate's tree within reach of the pins, below the gate's own net, so that delay buffers can
+# bring the macro to the registers' arrival; a buffer on a leaf net was 100 ps late.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set macro_reach 40.0
 set macro_index 0
 set macro_nets [dict create]
 foreach {iterm net} $::macro_clock_pins {
   set inst [$iterm getInst]
   if {![dict exists $macro_nets [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set best $net
-    set best_distance inf
-    foreach leaf [leaf_nets $net] {
-      set distance [distance_to_net $x $y $leaf]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-
-    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$macro_index"]
-    set macro_net [odb::dbNet_create $block "macro_clock_$macro_index"]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $macro_net
-    incr macro_index
-
     # beside the pin edge, which faces east when the macro is mirrored
     set box [$iterm getBBox]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -75,17 +46,102 @@ foreach {iterm net} $::macro_clock_pins {
     } else {
       set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
     }
+
+    set copies [list $net]
+    if {[dict exists $::clock_gate_copies $net]} {
+      set copies [dict get $::clock_gate_copies $net]
+    }
+    set candidates {}
+    foreach copy $copies {
+      lappend candidates {*}[lrange [tree_nets $copy] 1 end]
+    }
+    if {![llength $candidates]} {
+      set candidates $copies
+    }
+    set nearest {}
+    set reachable {}
+    foreach candidate $candidates {
+      set distance [distance_to_net [microns $buffer_x] [microns $pin_y] $candidate]
+      set arrival [get_property [sta::db_to_sta_pin [$candidate getFirstOutput]] arrival_max_rise]
+      lappend nearest [list $candidate $distance]
+      if {$distance <= $macro_reach} {
+        lappend reachable [list $candidate $arrival]
+      }
+    }
+    set best [lindex [lsort -real -index 1 $nearest] 0 0]
+    if {[llength $reachable]} {
+      set best [lindex [lsort -real -index 1 $reachable] 0 0]
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$macro_index"]
+    set macro_net [odb::dbNet_create $block "macro_clock_$macro_index"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $macro_net
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
+    incr macro_index
     dict set macro_nets [$inst getName] $macro_net
     puts "Clock tree: [$inst getName] on [$best getName] through [$buffer getName]"
   }
   $iterm connect [dict get $macro_nets [$inst getName]]
 }
+
+# Both clocks to one insertion target, the median of the clk taps. Delay buffers go ahead of each
+# early tap, ahead of the axi_clk trunk, then ahead of each early gate and macro buffer. A buffer
+# adds about 25 ps, so a branch counts as early 12 ps before the target.
+set ::clock_delay_buffers 0
+set delay_buffer BUFx4_ASAP7_75t_L
+set branches {}
+foreach driver $::clock_tap_drivers {
+  set input [expr {[is_gate $driver] ? "CLK" : "A"}]
+  lappend branches [sta::db_to_sta_pin [$driver findITerm $input]] [registers_below [[$driver getFirstOutput] getNet]]
+}
+set clk_branches {}
+set axi_branches {}
+foreach {pin registers} $branches {
+  if {[get_name [get_property $pin clocks]] eq "clk"} {
+    lappend clk_branches $pin $registers
+  } else {
+    lappend axi_branches $pin $registers
+  }
+}
+set target [balance_branches "clk taps" $clk_branches $delay_buffer 12 8]
+
+set axi_registers [concat {*}[lmap {pin registers} $axi_branches { set registers }]]
+unset_dont_touch [get_cells axi_clk_trunk_0]
+balance_branches "axi_clk trunk" [list [get_pins axi_clk_trunk_0/A] $axi_registers] $delay_buffer 12 12 $target
+set_dont_touch [get_cells axi_clk_trunk_0]
+balance_branches "axi_clk taps" $axi_branches $delay_buffer 12 8 $target
+
+set gates {}
+foreach driver $::clock_tap_drivers {
+  foreach gate [gates_below [[$driver getFirstOutput] getNet]] {
+    lappend gates [sta::db_to_sta_pin [$gate findITerm CLK]] [registers_below [[$gate findITerm GCLK] getNet]]
+  }
+}
+balance_branches "gates" $gates $delay_buffer 12 6 $target
+
+set macros {}
+dict for {name macro_net} $macro_nets {
+  set pins {}
+  foreach iterm [$macro_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+  lappend macros [sta::db_to_sta_pin [[[$macro_net getFirstOutput] getInst] findITerm A]] $pins
+}
+balance_branches "macros" $macros $delay_buffer 12 8 $target
+puts "Clock tree: $::clock_delay_buffers delay buffers"
+# Timing repair keeps them, as it keeps the trunks.
+set_dont_touch [get_cells clock_delay_*]
 detailed_placement
 
 set ::clock_tree_built 1
 source $::env(TXS_SDC)
 estimate_parasitics -placement
+# The copies of the unit gates share their enables, whose nets now reach across the core.
+repair_design
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
