@@ -140,3 +140,27 @@ gated-flops-selftest:
 
 vt-share-selftest:
 	$(CHECKS_SELFTEST_RUN) --check vt-share
+
+# clock insertion and skew of the routed layout at each corner (openroad), and the measurement's
+# self-test on damaged copies from tests/cases/clock_tree_faults.txt
+CLOCK_DEF ?= $(CHECKS_FLOW)/txs_final.def
+CLOCK_SPEF ?= $(CHECKS_FLOW)/orfs/results/asap7/txs/base/6_final.spef
+CLOCK_CORNERS ?= SS TT FF
+.PHONY: clock-tree clock-tree-selftest
+ifeq ($(CHECKS_LAYOUT),final)
+CHECKS += clock-tree
+CHECKS_SELFTESTS += clock-tree-selftest
+endif
+clock-tree:
+	mkdir -p $(CHECKS_BUILD)
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(CHECKS_BUILD)/clock_tree_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/txs_func.sdc \
+	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^CLOCK TREE PASS" $$log || status=1; \
+	  grep -E "^(FIGURE|CLOCK)" $$log || tail -5 $$log; \
+	done; exit $$status
+
+clock-tree-selftest:
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/clock_tree_selftest.tcl $(CLOCK_DEF) $(CLOCK_SPEF) \
+	  tests/cases/clock_tree_faults.txt $(CHECKS_BUILD)/clock_faults
