@@ -34,7 +34,7 @@ CLOCK_PINS = ("clk", "axi_clk", "rst_n", "axi_rst_n")
 CHAIN_DOMAINS = ["clk"] * 7 + ["axi_clk"]
 SYNCHRONIZER = re.compile(r"^\\?u_(core|axi)_reset_sync\.")
 SYNCHRONIZER_FLOPS = 4
-CHAIN_BUFFERS = ("BUF", "INV", "HB")
+CHAIN_BUFFERS = ("BUF", "INV", "HB", "CKINV")
 CLOCK_CELLS = {"BUF": "A", "INV": "A", "HB": "A", "CKINV": "A", "ICG": "CLK"}
 
 failures = 0
