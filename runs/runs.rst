@@ -74,3 +74,14 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 108,082 placed
      - 15,168 placed
      - r5_clean_signoff
+   * - r6
+     - df191d1
+     - routed, whole sign-off run, all checks pass but the record
+     - +20.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 107,938 placed
+     - 15,093 placed
+     - r6_frozen_rtl
