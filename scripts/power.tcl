@@ -121,7 +121,9 @@ foreach cell [all_registers -edge_triggered] {
 set gates [get_cells -filter "ref_name =~ ICG*"]
 set cell_misses {}
 foreach cell $gates {
-  set instance [plain [get_full_name $cell]]
+  # A copy of a gate at a clock tap is named after the original with _tap_ and the tap, and
+  # shares its clock, enable and test enable, so it takes the original's activity.
+  set instance [regsub {_tap_[0-9_]+$} [plain [get_full_name $cell]] {}]
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set bit "$instance.[plain [get_property $pin lib_pin_name]]"
     if {![info exists toggles($bit)]} {
