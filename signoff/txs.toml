@@ -79,16 +79,6 @@ what = "unread_input"
 names = ["s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no register has a field above bit 27"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the RTL leaves the scan ports to the layout, which stitches the chains after the placement without pins"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties scan_out low and leaves the chains to the layout, which stitches them after the placement without pins"
-
 # the specification's clock targets, which match the pipe's clock spine
 [[goal]]
 figure = "clock_latency_ns"
