@@ -154,8 +154,8 @@ its severity, the correction made to the plan, and the test or run that covers i
      - Sign-off's sdc, slack and clocks checks on the port paths.
 
 None of the bench runs, model self-tests, scripts or sign-off checks named in the table had
-been run when the plan was corrected. Since then every one of them has run and passed (run r4
-for the layout checks), except the scan shift simulation, which waits for the scan chains.
+been run when the plan was corrected. Since then every one of them has run and passed, the
+layout checks and the scan shift simulation on run r7.
 
 Second review
 -------------

@@ -312,14 +312,15 @@ With the energy per block unchanged, the quarter-load ratio is at most 5% + 95% 
 against the specification's 40%. The measured figures come from the routed database with the
 activity of the bench runs ``test=workload``, ``test=quarter`` and ``test=idle``.
 
-On the routed layout of run r4, ``make power`` gives 86.2 mW of standard-cell power at full
-load, 20.2 mW at quarter load and 0.55 mW at idle, at the typical corner. Idle is 0.6% of full
-load and quarter load 23.5%. Quarter load comes out below the estimate because a full-load
+On the routed layout of run r7, ``make power`` gives 87.3 mW of standard-cell power at full
+load, 20.6 mW at quarter load and 0.74 mW at idle, at the typical corner. Idle is 0.8% of full
+load and quarter load 23.6%. Quarter load comes out below the estimate because a full-load
 block keeps both transforms and all eight lanes busy, while at quarter load nothing but the
-queue runs between blocks. 99.9% of the 13,495 flops sit behind a gate. The full-load figure
-propagates activity from the registers and gates through the logic, without glitches, so it
-is an estimate; the sign-off command's own workload run, on the final netlist, gives 25.5 mW
-of standard-cell power over its window.
+queue runs between blocks. Idle rose from 0.55 mW in run r4 because the copies of the unit
+gates at the clock taps and the trunk buffers all see the free clock. 99.9% of the 13,495 flops
+sit behind a gate. The full-load figure propagates activity from the registers and gates
+through the logic, without glitches, so it is an estimate; the sign-off command's own workload
+run, on the final netlist, gives 70.7 mW of total power over its window.
 
 Floorplan
 ---------
@@ -415,13 +416,20 @@ that of ``clk`` and is built to the same insertion delay within 20 ps. Most flop
 macro are far from the clock corner, which is why the trunk is pre-placed on wide upper
 metal.
 
-The layout does not have the pre-placed trunk and H-tree yet. In the current layout (run r4)
-the tree builder builds each tree from its pin, through the unit and group gates, of LVT
-buffers with clock wires estimated on M5. Each macro's clock pins are held back while the
-tree is built and then driven by a buffer of their own beside the macro, fed from the leaf
-net whose registers lie nearest. The tree builder reported 331 to 361 ps of insertion for
-``clk`` and 279 to 290 ps for ``axi_clk`` at the slow corner, so the two trees differ by about
-60 ps where the plan asks for 20.
+In the layout (run r7) each trunk is a chain of large LVT buffers placed from the southwest
+pins and fixed in place, with its nets on M6 and M7 at double width and spacing. The ``clk``
+trunk ends at the core centre and feeds a two-level H-tree to 16 taps. The ``axi_clk``
+registers end up in the southeast quarter, so its trunk runs to their centre and one H-tree
+level takes it to 4 taps. A unit gate's registers are spread over several taps, so the unit
+gate is copied once for each tap that it feeds, and every copy takes the same enable and test
+enable and sits at its tap (the transform engine's gate feeds 12 taps). A group gate whose
+registers lie near several taps is copied in the same way. The clock gates of the tree are
+ICGx4 at the taps and ICGx2 below them, both LVT, because the RTL's ICGx1 added about 40 ps of
+insertion. The tree builder then works below the taps, and delay buffers ahead of the early
+taps and ahead of the ``axi_clk`` trunk bring both clocks to one target. At the slow corner the
+latest register is clocked at 335.8 ps (``clk``) and 329.9 ps (``axi_clk``), and the two
+clocks' mean arrivals differ by 0.3 ps, where the tree builder alone (run r4) had left about
+60 ps between them. ``make clock-tree`` measures these figures at SS, TT and FF.
 
 Signals are routed on M1 to M7, and M8 and M9 carry power. Rails on M1 and M2 follow the
 rows. Straps on M5 and M6 cover the core and cross the macros, where the M5 straps land on

@@ -85,3 +85,14 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 107,938 placed
      - 15,093 placed
      - r6_frozen_rtl
+   * - r7
+     - db94c23
+     - routed, whole sign-off run, all checks pass but structure (configuration, then fixed)
+     - +22.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 106,650 placed
+     - 15,128 placed
+     - r7_scan_and_clock_tree
