@@ -11,15 +11,17 @@ most of its clock is gated off when it is idle.
 
 ![Placed layout](doc/txs_place.png)
 
-The placed layout of run r4 (queue SRAMs in the northwest, the transpose register files at the
+The placed layout of run r7 (queue SRAMs in the northwest, the transpose register files at the
 centre, the node-cost file in the northeast; residual pins west, result pins east, AXI4-Lite and
 scan south), drawn by `make place` and reduced by `make readme-picture`.
 
-The routed layout of run r4 (commit d8839ba) gave **SIGNOFF PASS** from the sign-off command,
-and `make signoff` from a fresh clone of commit a9aecda rebuilt it exactly and passed again
-with the project's own checks and power ratios (run r5), but **the design is not signed off**: the scan chains
-are not stitched, so the project's scan shift simulation cannot run. `signoff/pending` lists
-it.
+The routed layout of run r7 (layout of commit db94c23) passed every check of the sign-off
+command in both modes and at every corner but one: the structure check found two allowances
+for unstitched scan ports that no longer matched anything. They were removed (commit c237996),
+and the structure check then passed on the same layout. The project's own checks and their
+self-tests all pass on r7, the scan shift simulation among them.
+Until one whole run gives SIGNOFF PASS, **the design is not signed off**; `make signoff` from a
+fresh clone of commit c237996 is that run (r8).
 
 ## RTL freeze
 
@@ -30,56 +32,71 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 
 ## Targets and results
 
-Figures come from run r4 (commit d8839ba) unless a row says otherwise; the run records are in
-`runs/`.
+Figures come from run r7 (layout of commit db94c23, own checks at commit 923bee4); the run
+records are in `runs/`.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 28 ps | worst setup slack +19.8 ps over all modes and corners | sign-off `slack` |
-| Hold at FF | uncertainty 8 ps | worst hold slack +14.3 ps | sign-off `slack` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 28 ps | worst setup slack +22.8 ps over both modes and all corners | sign-off `slack` |
+| Hold at FF | uncertainty 8 ps | worst hold slack +9.0 ps | sign-off `slack` |
 | AXI4-Lite clock | 1886 ps, synchronous with clk | met in the same run | sign-off `slack` |
 | Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off `corners` |
-| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps | met; port registers within 13 ps of the mean arrival | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 350 ps | 311 ps mean at SS | sign-off goal `clock_latency_ns` |
-| Clock skew | at most 80 ps | 32 ps | sign-off goal `clock_skew_ns` |
-| Flops behind clock gates | at least 92% | 99.9% of 13,495 | `make gated-flops` on r4 |
-| Idle and quarter-load power | at most 15% and 40% of full load | idle 0.55 mW (0.6%), quarter 20.2 mW (23.5%) of 86.2 mW, standard cells at TT | `make power` on r4 |
-| SLVT cells | at most 28% | 0% (RVT and LVT only) | `make vt-share` on r4 |
-| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.38% | sign-off `ir` |
+| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps | met; port registers within 17 ps of the mean arrival | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 350 ps | 311 ps mean (sign-off); latest register 335.8 ps (clk), 329.9 ps (axi_clk), clock means 0.3 ps apart, at SS | sign-off goal `clock_latency_ns`, `make clock-tree` |
+| Clock skew | at most 80 ps | 41.5 ps (sign-off); 48.0 ps over every register and macro clock pin of clk at SS | sign-off goal `clock_skew_ns`, `make clock-tree` |
+| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495) | `make gated-flops` |
+| Idle and quarter-load power | at most 15% and 40% of full load | idle 0.74 mW (0.8%), quarter 20.6 mW (23.6%) of 87.3 mW, standard cells at TT | `make power` |
+| SLVT cells | at most 28% | 0% (RVT and LVT only) | `make vt-share` |
+| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
 | Block interval | at most 384 cycles | 320 cycles | bench, `test=workload` |
 | Result latency | at most 512 cycles | 408 cycles | bench, every run |
 | Results | bit-exact against the model | all ten runs pass on the RTL and both netlists | sign-off `bench`, `gatesim` |
-| Outline | 1.6:1 from 54% starting utilization | die 236.6 x 148.0 um (1.6:1), 57.8% utilization after routing | `make check-floorplan` |
-| Placed cells | planned 50,000, ceiling 100,000 | 95,624 after synthesis; 108,082 placed, over the ceiling | sign-off `size`, `placement` |
+| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | `make scan-shift`, `make check-floorplan` |
+| Outline | 1.6:1 from 54% starting utilization | die 236.4 x 148.0 um (1.598:1), 53.9% starting, 52.0% cell utilization after routing | `make utilization`, `make check-floorplan` |
+| Placed cells | planned 50,000, ceiling 100,000 | 95,530 after synthesis (buffers and ties aside); 106,650 placed, over the ceiling | sign-off `size`, the flow's report |
 
-The outline follows the netlist (the plan's size section explains why the design is about
-twice the planned size). The core is 33,361 um2 and the die 35,003 um2.
+The core is 33,338 um2 and the die 34,980 um2. The design is about twice the planned size; the
+plan's size section explains why.
 
 ## What is closed and what is open
 
-Closed: the specification and reference model, the RTL of every unit, the testbench (ten runs,
-bit-exact, mutants caught beyond the bars), the constraints of both modes, the floorplan,
-power grid, placement, clock tree and routing flow, and a routed layout that passes every check
-of the sign-off command.
+Closed: the specification and reference model, the RTL of every unit (frozen), the testbench
+(ten runs, bit-exact, mutants caught beyond the bars, coverage above the bars), the constraints
+of both modes, the floorplan, power grid, placement, the eight scan chains and their shift
+simulation, the clock trunks, H-tree and tree, routing with its repair and ECO stage, and the
+hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and the resolved
+constraints of both modes).
 
 Open:
 
-- the scan chains are not stitched (flops are swapped for scan flops, each with its own output
-  on its scan input), so the scan shift simulation has not been run;
-- the planned pre-placed clock trunk and H-tree are not built; the tree builder's tree meets
-  the insertion and skew targets without them, but the two clock trees differ by about 60 ps;
-- the design is about 95,600 cells after synthesis against the planned 50,000, and 108,082
+- the design is about 95,500 cells after synthesis against the planned 50,000, and 106,650
   once placed with its clock tree, hold and repair buffers, above the ceiling of 100,000 that
-  the limits file gives as twice the planned size (the command's size check judges the
-  synthesized netlist, which passes).
+  the limits file's comment gives as twice the planned size; the sign-off command reads that
+  figure as the planned count and judges the synthesized netlist against 1.5 times it, which
+  passes.
 
-Weaknesses found along the way and left as they are: the power figures propagate activity
-through the combinational logic probabilistically from register and gate activity, so the
-full-load figure is an estimate (the ratios are what is judged); the mutation run leaves
-five survivors (commit 0c8d33c), each shown to change no output: two clock-gate enables held
-on, a comparison bit that cannot alter its result, a reset-only pipeline state, and a rounding
-bit that the division by 16 drops; the macros have only typical timing views, so every macro
-path is an estimate with a 10% derate.
+Nothing stands in `signoff/pending`.
+
+Weaknesses found along the way and left as they are:
+
+- the power figures propagate activity through the combinational logic from register and gate
+  activity, without glitches, so the full-load figure is an estimate (the ratios are what is
+  judged);
+- the mutation run leaves five survivors (commit 0c8d33c), each shown to change no output:
+  two clock-gate enables held on, a comparison bit that cannot alter its result, a reset-only
+  pipeline state, and a rounding bit that the division by 16 drops;
+- the macros have only typical timing views, so every macro path and the macro clock pins'
+  share of the insertion figures are estimates, with a 10% derate on the macro paths;
+- clock insertion at SS has little margin: 335.8 ps at the latest register against 350 ps,
+  measured without the 5% OCV derate;
+- the hold margin is 9.0 ps at FF, since hold repair aims at 10 ps with the flow's own
+  parasitics;
+- the scan shift simulation sees each chain's length, continuity, inversion, clocking and
+  scan enable, not the order of flops inside a chain, and runs without delays (shift timing is
+  the sign-off command's shift mode);
+- the ECO stage after detailed routing sizes drivers up without repairing hold, so after any
+  ECO that resizes a hold buffer hold has to be judged by the sign-off run (on r7 it found
+  nothing to do).
 
 ## Building and testing
 
@@ -87,15 +104,19 @@ The landing test, which `.ci/run` calls, is:
 
     make -j2 test
 
-It runs the sign-off command on the locked limits, the design description, the testbench and
-its mutants, the model self-test, synthesis and placement, the early sign-off check on the
-placed DEF, equivalence of the placed netlist with the RTL, and the project's own checks
-(floorplan and scan targets with their self-test, the four-state reset simulation, the
-gated-flop and SLVT shares). Other targets: `make bench` and `make units` (simulation),
-`make synth`, `make floorplan`, `make place`, `make early`, `make equiv`, `make checks`,
-`make final` (clock tree, routing, GDS), `make power`, `make handoff` (GDS, LEF, Liberty at SS
-and FF, netlist, SPEF and constraints in `build/handoff/`) and `make signoff` (the whole layout,
-the sign-off command, the own checks and the power ratios).
+It runs the sign-off command on the locked limits, the design description, the testbench,
+its coverage and its mutants, the model self-test, synthesis and placement, the early sign-off
+check on the placed DEF, equivalence of the placed netlist with the RTL, and the project's own
+checks on the placed layout with their self-tests (floorplan and scan plan, utilization, the
+four-state reset simulation, the gated-flop and SLVT shares, the power ratio script). Other
+targets: `make bench` and `make units` (simulation), `make synth`, `make floorplan`,
+`make place`, `make early`, `make equiv`, `make final` (clock tree, routing with its ECO stage,
+GDS), `make checks` and `make checks-selftest` (the own checks on the final layout, with the
+clock insertion and skew measurement and the scan shift simulation), `make power`,
+`make handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and the resolved constraints of
+both modes in `build/handoff/`) and `make signoff` (the whole layout from a clean build, the
+sign-off command, the own checks, their self-tests and the power ratios; every part runs, and
+the target names the parts that failed).
 
 The project needs these installed tools:
 
@@ -105,8 +126,8 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3
   and ImageMagick.
 
-Build products go to `build/`, which starts empty. From a fresh clone the landing test took
-17 minutes on 15 cores (commit a9aecda).
+Build products go to `build/`, which starts empty. From a fresh clone of commit 7bd4075 the
+landing test took 18 minutes on 15 cores, beside other runs.
 
 ## Layout of the repository
 
