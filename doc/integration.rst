@@ -39,11 +39,11 @@ Views
      - ``txs.spef``
      - Parasitics of the routed block
    * - SDC
-     - ``txs_func.sdc``, ``txs_shift.sdc``, ``txs_timing.sdc``
-     - The block's constraints in the functional and the scan shift mode. The mode files
-       read ``txs_timing.sdc`` by its path in the project, and the port budgets use the
-       sign-off command's Tcl procedure for the mean clock arrival, so a chip team that reads them
-       elsewhere must set both paths or replace the budgets' reference clock.
+     - ``txs_func.sdc``, ``txs_shift.sdc``
+     - The block's constraints in the functional and the scan shift mode, written out
+       resolved from the routed block. The port budgets name as reference pin the clock pin
+       of a register at the mean clock arrival of its clock, so the files need none of the
+       project's scripts.
 
 The memory macros have only a typical timing view. Their paths are timed with a 10% derate
 at both corners, so every figure in the Liberty models that involves a macro path is an
