@@ -199,3 +199,48 @@ run on the design as it then stood.
      - Bench run ``test=reset_core`` (the fragment after the reset gives no result, the next
        block is numbered 1, ``FRAMING`` is set and cleared by a write of 1) and
        ``test=framing`` for early and late ``resid_last``.
+
+Clock structure of run r7
+-------------------------
+
+The clock structure of run r7 changed the plan: each unit gate is copied to every tap that it
+feeds, group gates near several taps are copied likewise, and the tree's gates are ICGx4 and
+ICGx2 LVT cells. The change was reviewed in the same way, by working cases through it on the
+netlist, timing reports and simulations of r7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan said that every unit-gate enable is computed one cycle ahead. Only the
+       transform engine's is. The queue's comes from ``resid_valid`` at the port and now
+       reaches six gate copies spread over 120 um, and the AXI slave's comes from the AXI
+       valids.
+     - Minor
+     - The plan's power section now says how each enable is formed. No design change: every
+       gating check is met, the worst on a copy by 112 ps at SS (``resid_valid`` to the
+       queue's copies).
+     - Sign-off ``slack``, which checks the enable of all 645 clock gates at every corner.
+   * - C2
+     - The plan gave the latest register's clock at 335.8 ps. That sink is a macro clock pin,
+       whose figure rests on a typical-only view. The latest register is at 331.2 ps.
+     - Minor
+     - The plan's text now separates registers from macro clock pins.
+     - ``make clock-tree``, which marks macro figures as estimates.
+   * - C3
+     - Copies of one gate could disagree: a different enable or test enable, a copy latching
+       a late enable, skew between copies on a register-to-register path, a copy left out of
+       reset or scan shift.
+     - No fault
+     - None needed. All 94 copies trace to their original's enable and test enable, every
+       gating check meets setup and hold, the worst setup path of the design crosses two
+       copies of one gate with 12.3 ps of skew and 22.8 ps of slack, and the worst hold
+       across copies is 12.8 ps at FF.
+     - Sign-off ``equiv`` (gates as register enables), ``gatesim`` on the final netlist,
+       ``make scan-shift`` with its clock-gate fault, sign-off ``slack``.

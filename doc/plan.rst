@@ -286,9 +286,13 @@ Motion search often leaves the unit idle or lightly loaded, and the pipe's power
 counts on it costing little then. Every clock that has no work is stopped, with gating at
 two levels.
 
-* Each unit has a unit gate (``txs_clock_gate``) placed as the driver of its clock tree tap.
-  Its enable is computed one cycle ahead and is high while the unit holds a block. For the
-  register block it is high while an AXI transfer or the divider runs.
+* Each unit has a unit gate (``txs_clock_gate``), which in the layout drives the clock tree
+  taps of the unit's registers, through a copy of the gate at each tap. Its enable is high
+  while the unit holds a block. The transform engine's enable is registered one cycle ahead.
+  The others are formed from the unit's own state and, for the queue and the AXI slave, from
+  the port valids, so they are gating paths of their own (the worst, from ``resid_valid`` to
+  the queue's gate copies, has 112 ps of slack at SS in run r7). For the register block the
+  enable is high while an AXI transfer or the divider runs.
 * Below it every register group has its own group gate. A group is a pipeline stage of one
   network, a quantizer stage of one lane, one configuration set or one AXI register. The
   group enable comes straight from a flop, usually the previous stage's valid.
@@ -427,7 +431,8 @@ registers lie near several taps is copied in the same way. The clock gates of th
 ICGx4 at the taps and ICGx2 below them, both LVT, because the RTL's ICGx1 added about 40 ps of
 insertion. The tree builder then works below the taps, and delay buffers ahead of the early
 taps and ahead of the ``axi_clk`` trunk bring both clocks to one target. At the slow corner the
-latest register is clocked at 335.8 ps (``clk``) and 329.9 ps (``axi_clk``), and the two
+latest register is clocked at 331.2 ps (``clk``) and 329.9 ps (``axi_clk``), the latest macro
+clock pin at 335.8 ps (an estimate, from the macros' typical-only view), and the two
 clocks' mean arrivals differ by 0.3 ps, where the tree builder alone (run r4) had left about
 60 ps between them. ``make clock-tree`` measures these figures at SS, TT and FF.
 
