@@ -140,7 +140,7 @@ landing test took 18 minutes on 15 cores, beside other runs.
 | `tests/cases/` | inputs of the project's own checks |
 | `constraints/` | timing constraints by mode |
 | `flow/` | flow settings and layout scripts |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits, and the pending items while any are open |
 | `scripts/` | the project's own checks |
 | `tools/` | make recipes and scripts that name the tools |
 | `runs/` | table of runs and a record of each run that decided something |
