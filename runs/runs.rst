@@ -96,3 +96,14 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 106,650 placed
      - 15,128 placed
      - r7_scan_and_clock_tree
+   * - r8
+     - c237996
+     - clean make signoff, SIGNOFF PASS, own checks pass
+     - +22.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 106,643 placed
+     - 15,128 placed
+     - r8_clean_signoff

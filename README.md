@@ -15,13 +15,12 @@ The placed layout of run r7 (queue SRAMs in the northwest, the transpose registe
 centre, the node-cost file in the northeast; residual pins west, result pins east, AXI4-Lite and
 scan south), drawn by `make place` and reduced by `make readme-picture`.
 
-The routed layout of run r7 (layout of commit db94c23) passed every check of the sign-off
-command in both modes and at every corner but one: the structure check found two allowances
-for unstitched scan ports that no longer matched anything. They were removed (commit c237996),
-and the structure check then passed on the same layout. The project's own checks and their
-self-tests all pass on r7, the scan shift simulation among them.
-Until one whole run gives SIGNOFF PASS, **the design is not signed off**; `make signoff` from a
-fresh clone of commit c237996 is that run (r8).
+**SIGNOFF PASS.** `make signoff` from a fresh clone of commit c237996 (run r8) rebuilt the
+layout of run r7 exactly, the sign-off command passed every check in both modes and at every
+corner, and the project's own checks, their self-tests and the power ratios all passed, so the
+design is signed off at that commit. Run r7, the same layout, had failed only the structure
+check, on two allowances for unstitched scan ports that no longer matched anything; commit
+c237996 removed them.
 
 ## RTL freeze
 
@@ -32,8 +31,8 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 
 ## Targets and results
 
-Figures come from run r7 (layout of commit db94c23, own checks at commit 923bee4); the run
-records are in `runs/`.
+Figures come from run r8 (`make signoff` from a fresh clone of commit c237996, the layout of
+run r7); the run records are in `runs/`.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -42,7 +41,7 @@ records are in `runs/`.
 | AXI4-Lite clock | 1886 ps, synchronous with clk | met in the same run | sign-off `slack` |
 | Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off `corners` |
 | Port budgets | residual 424 ps, result 377 ps, AXI 850 ps | met; port registers within 17 ps of the mean arrival | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 350 ps | 311 ps mean (sign-off); latest register 335.8 ps (clk), 329.9 ps (axi_clk), clock means 0.3 ps apart, at SS | sign-off goal `clock_latency_ns`, `make clock-tree` |
+| Clock insertion | at most 350 ps | 311 ps mean (sign-off); at SS the latest register at 331.2 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 335.8 ps (estimate), clock means 0.3 ps apart | sign-off goal `clock_latency_ns`, `make clock-tree` |
 | Clock skew | at most 80 ps | 41.5 ps (sign-off); 48.0 ps over every register and macro clock pin of clk at SS | sign-off goal `clock_skew_ns`, `make clock-tree` |
 | Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495) | `make gated-flops` |
 | Idle and quarter-load power | at most 15% and 40% of full load | idle 0.74 mW (0.8%), quarter 20.6 mW (23.6%) of 87.3 mW, standard cells at TT | `make power` |
@@ -53,7 +52,7 @@ records are in `runs/`.
 | Results | bit-exact against the model | all ten runs pass on the RTL and both netlists | sign-off `bench`, `gatesim` |
 | Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | `make scan-shift`, `make check-floorplan` |
 | Outline | 1.6:1 from 54% starting utilization | die 236.4 x 148.0 um (1.598:1), 53.9% starting, 52.0% cell utilization after routing | `make utilization`, `make check-floorplan` |
-| Placed cells | planned 50,000, ceiling 100,000 | 95,530 after synthesis (buffers and ties aside); 106,650 placed, over the ceiling | sign-off `size`, the flow's report |
+| Placed cells | planned 50,000, ceiling 100,000 | 95,530 after synthesis (buffers and ties aside); 106,643 placed, over the ceiling | sign-off `size` and its placed-cell figure |
 
 The core is 33,338 um2 and the die 34,980 um2. The design is about twice the planned size; the
 plan's size section explains why.
@@ -69,7 +68,7 @@ constraints of both modes).
 
 Open:
 
-- the design is about 95,500 cells after synthesis against the planned 50,000, and 106,650
+- the design is about 95,500 cells after synthesis against the planned 50,000, and 106,643
   once placed with its clock tree, hold and repair buffers, above the ceiling of 100,000 that
   the limits file's comment gives as twice the planned size; the sign-off command reads that
   figure as the planned count and judges the synthesized netlist against 1.5 times it, which
@@ -87,8 +86,8 @@ Weaknesses found along the way and left as they are:
   pipeline state, and a rounding bit that the division by 16 drops;
 - the macros have only typical timing views, so every macro path and the macro clock pins'
   share of the insertion figures are estimates, with a 10% derate on the macro paths;
-- clock insertion at SS has little margin: 335.8 ps at the latest register against 350 ps,
-  measured without the 5% OCV derate;
+- clock insertion at SS has little margin: 331.2 ps at the latest register and 335.8 ps at
+  the latest macro clock pin against 350 ps, measured without the 5% OCV derate;
 - the hold margin is 9.0 ps at FF, since hold repair aims at 10 ps with the flow's own
   parasitics;
 - the scan shift simulation sees each chain's length, continuity, inversion, clocking and
