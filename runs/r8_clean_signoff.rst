@@ -4,8 +4,8 @@ r8: make signoff from a fresh clone, SIGNOFF PASS
 ``make signoff`` ran in a fresh clone of commit c237996, with an empty build folder, an empty
 home folder and a bare environment: synthesis, the whole layout, the sign-off command, the
 project's own checks and their self-tests, the power ratios and the power self-test on the
-routed layout, in 99 minutes on 15 cores. The layout came out identical to that of r7 (the final DEF is byte for byte the
-same), and every recorded figure matched ``runs/signoff.csv``.
+routed layout, in 99 minutes on 15 cores. The layout came out identical to that of r7 (the
+final DEF is byte for byte the same), and every recorded figure matched ``runs/signoff.csv``.
 
 .. code-block:: text
 
