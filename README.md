@@ -74,7 +74,7 @@ Open:
   figure as the planned count and judges the synthesized netlist against 1.5 times it, which
   passes.
 
-Nothing stands in `signoff/pending`.
+No item is pending, so `signoff/pending` does not exist at this commit.
 
 Weaknesses found along the way and left as they are:
 
