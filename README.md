@@ -125,8 +125,8 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3
   and ImageMagick.
 
-Build products go to `build/`, which starts empty. From a fresh clone of commit 7bd4075 the
-landing test took 18 minutes on 15 cores, beside other runs.
+Build products go to `build/`, which starts empty. From a fresh clone of commit 1a519e3 the
+landing test took 19 minutes on 15 cores.
 
 ## Layout of the repository
 
