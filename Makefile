@@ -19,6 +19,7 @@ layout-checks: model-test
 	$(MAKE) -j1 checks-selftest CHECKS_LAYOUT=place
 
 include tools/sim.mk
+include tools/eco_sim.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/scan.mk
