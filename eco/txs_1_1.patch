@@ -297,7 +297,7 @@ index 99d671f..ecd05be 100644
        $display("GATING FAIL: %0d failures", failures);
      end
 diff --git a/tb/txs_tb.sv b/tb/txs_tb.sv
-index 3428210..691b079 100644
+index 3428210..046cf24 100644
 --- a/tb/txs_tb.sv
 +++ b/tb/txs_tb.sv
 @@ -1,7 +1,7 @@
@@ -342,7 +342,7 @@ index 3428210..691b079 100644
 +        quiet_start = cycle;
 +      end
 +    end
-+    check_status(32'h0000_1f01, 32'h0000_0000 | (QUEUE_BLOCKS << 8), what);
++    check_status(32'h0000_1f01, QUEUE_BLOCKS << 8, what);
 +    for (int index = 0; index < 1000; index++) begin
 +      @(posedge clk);
 +      if (!presenting || receive_count != 0 || resid_ready !== 1'b0) begin
