@@ -142,3 +142,27 @@ blocked over the whole die.
 
 Not checked in this run: the macros' own timing and power beyond their typical views, and the
 chip-level use of the views, which needs a top level.
+
+Checksums behind the headers
+----------------------------
+
+The checksums below are those of the netlist, LEF and SPEF views of this run without their
+three-line header, which names the commit. They were taken from the run's hand-off folder after
+the run, and they are what a rebuild of release 1.0 must give for its ``6_final.v``, its LEF
+abstract and its ``6_final.spef``. The ECO stage of release 1.1 stops unless they match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 behind the header
+   * - ``txs.v``
+     - 13,585,340
+     - ``b0d2d98470665707cce3ad2f34e3c82b33b869050413736e5f779b04e60911b3``
+   * - ``txs.lef``
+     - 57,863
+     - ``70365908953368eca566bacbbb1e8411fdf91e64082f1206ec8dfe1ca4dc81bd``
+   * - ``txs.spef``
+     - 96,314,036
+     - ``b3a1368c4070782aeba6c2cb7f8e444940c6dee2892e2ee10a203301552cec3b``
