@@ -21,6 +21,7 @@ layout-checks: model-test
 include tools/sim.mk
 include tools/eco_sim.mk
 include tools/flow.mk
+include tools/eco.mk
 include tools/checks.mk
 include tools/scan.mk
 include scripts/power.mk

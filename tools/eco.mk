@@ -1,0 +1,112 @@
+# Release 1.1: the functional ECO on the rebuilt 1.0 layout; the project's Makefile includes this
+# file after tools/flow.mk and tools/eco_sim.mk.
+#   eco-base      the rebuilt 1.0 layout against run record r9, and its start copy
+#   eco-synth     gatesyn on the patched RTL copy, as for the 1.0 layout
+#   eco-layout    the ECO stage: the changed cone and spare groups placed and routed in laypnr,
+#                 every other 1.0 net held, timed in openroad against 1.0's sign-off figures
+#   eco           all of it, after make final and make eco-sources
+#   eco-selftest  the stage with a hold buffer taken out, which must fail
+
+ECO_LAYOUT ?= $(ECO_DIR)/layout
+ECO_START = $(ECO_DIR)/start
+ECO_SYNTH = $(ECO_DIR)/synth/txs.v
+ECO_RTL = $(ECO_SRC)/rtl/txs_pkg.sv $(filter-out $(ECO_SRC)/rtl/txs_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_BASE_RESULTS = $(ORFS_RESULTS)
+ECO_THREADS ?= $(FLOW_THREADS)
+ECO_PLANT_BYPASS ?=
+
+# release 1.0's sign-off figures and the loss that release 1.1 may take against them, in ps
+ECO_SIGNOFF_SETUP_PS = 22.8
+ECO_SIGNOFF_HOLD_PS = 9.0
+ECO_SLACK_LOSS_PS = 2
+
+# spare groups, the reach around a changed net in which other wires are held, and the tries
+# that legalization gets when the router finds a pin walled in
+ECO_SPARE_PITCH = 25
+ECO_HOLD_REACH_UM = 3
+ECO_TRIES = 8
+ECO_FILL_CELLS = $(foreach flavour,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) ECO_LAYOUT=$(ECO_LAYOUT) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7
+
+.PHONY: eco eco-base eco-synth eco-layout eco-selftest
+eco: eco-base eco-synth eco-layout
+
+eco-base:
+	@test -f $(ECO_BASE_RESULTS)/6_final.odb || { echo "ECO BASE FAIL: no 1.0 layout, make final first"; exit 1; }
+	@mkdir -p $(ECO_START)
+	ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_LEF=$(ECO_START)/txs.lef \
+	  laypnr -exit -no_splash flow/eco_base_lef.tcl > $(ECO_START)/lef.log 2>&1 || { tail -5 $(ECO_START)/lef.log; exit 1; }
+	python3 scripts/eco_base_check.py --record runs/r9_release.rst --netlist $(ECO_BASE_RESULTS)/6_final.v \
+	  --lef $(ECO_START)/txs.lef --spef $(ECO_BASE_RESULTS)/6_final.spef
+	cp $(FINAL_DEF) $(ECO_START)/txs_final.def
+
+eco-synth:
+	@test -d $(ECO_SRC) || { echo "$(ECO_SRC) is missing: make eco-sources writes it"; exit 1; }
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_DIR) TXS_RTL="$(ECO_RTL)"
+
+# The stage starts afresh from the 1.0 database at every try; a try ends when the router leaves
+# no violation, and otherwise closes the places of the cells it blames for the next one.
+eco-layout:
+	@test -f $(ECO_START)/txs_final.def || { echo "ECO STAGE FAIL: no start copy, make eco-base first"; exit 1; }
+	@test -f $(ECO_SYNTH) || { echo "ECO STAGE FAIL: no $(ECO_SYNTH), make eco-synth first"; exit 1; }
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_LAYOUT)
+	python3 scripts/eco_cone.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --pin u_queue.u_unit_gate.u_cell/ENA \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  --out $(ECO_LAYOUT)/cone.tcl | tee $(ECO_LAYOUT)/cone.log
+	@for try in $$(seq 1 $(ECO_TRIES)); do \
+	  $(ECO_ENV) ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_CONE=$(ECO_LAYOUT)/cone.tcl \
+	    ECO_SPARE_PITCH=$(ECO_SPARE_PITCH) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_CLOSED_SITES=$(ECO_LAYOUT)/closed_sites.txt \
+	    ECO_PLANT_BYPASS=$(ECO_PLANT_BYPASS) \
+	    laypnr -exit -no_splash -threads $(ECO_THREADS) flow/eco_edit.tcl > $(ECO_LAYOUT)/edit.log 2>&1 \
+	    || { tail -5 $(ECO_LAYOUT)/edit.log; echo "ECO STAGE FAIL: the edit session stopped"; exit 1; }; \
+	  rm -f $(ECO_LAYOUT)/eco_route_drc.rpt; \
+	  $(ECO_ENV) ECO_HOLD_REACH_UM=$(ECO_HOLD_REACH_UM) \
+	    laypnr -exit -no_splash -threads $(ECO_THREADS) flow/eco_route_nets.tcl > $(ECO_LAYOUT)/route.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q "DRT-9910" $(ECO_LAYOUT)/route.log; then \
+	    echo "ECO: try $$try routed with no violation"; break; \
+	  fi; \
+	  echo "ECO: try $$try: router exits $$status, $$(cat $(ECO_LAYOUT)/eco_route_drc.rpt 2>/dev/null | grep -c 'violation type') violations"; \
+	  [ $$try -lt $(ECO_TRIES) ] || { echo "ECO STAGE FAIL: no clean route in $(ECO_TRIES) tries"; exit 1; }; \
+	  python3 scripts/eco_closed_sites.py --log $(ECO_LAYOUT)/route.log --drc $(ECO_LAYOUT)/eco_route_drc.rpt \
+	    --cells $(ECO_LAYOUT)/new_cell_boxes.txt --closed $(ECO_LAYOUT)/closed_sites.txt \
+	    || { echo "ECO STAGE FAIL: the router's faults name no new cell"; exit 1; }; \
+	done
+	grep -E "^ECO: " $(ECO_LAYOUT)/edit.log | grep -v -E "^ECO: (added|swept|placed|tile) " || true
+	grep -E "^ECO: " $(ECO_LAYOUT)/route.log
+	python3 scripts/eco_splice_def.py --placed $(ECO_LAYOUT)/eco_placed.def --routed $(ECO_LAYOUT)/eco_routed_nets.def \
+	  --nets $(ECO_LAYOUT)/changed_nets.txt --out $(ECO_LAYOUT)/eco_spliced.def
+	$(ECO_ENV) laypnr -exit -no_splash -threads $(ECO_THREADS) flow/eco_finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT)/finish.log; echo "ECO STAGE FAIL: the finishing session stopped"; exit 1; }
+	grep -E "^ECO: " $(ECO_LAYOUT)/finish.log
+	cp $(ECO_START)/txs_final.def $(ECO_LAYOUT)/base.def
+	ECO_DEF=$(ECO_LAYOUT)/base.def ECO_SPEF=$(ECO_LAYOUT)/timing_base.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 4 flow/eco_extract.tcl > $(ECO_LAYOUT)/extract_base.log 2>&1 & \
+	ECO_DEF=$(ECO_LAYOUT)/txs_eco.def ECO_SPEF=$(ECO_LAYOUT)/timing_eco.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads 4 flow/eco_extract.tcl > $(ECO_LAYOUT)/extract_eco.log 2>&1; \
+	wait; test -s $(ECO_LAYOUT)/timing_base.spef && test -s $(ECO_LAYOUT)/timing_eco.spef \
+	  || { echo "ECO STAGE FAIL: an extraction stopped"; exit 1; }
+	for layout in base eco; do for mode in func shift; do for corner in SS FF; do \
+	  ECO_LABEL=$$layout ECO_MODE=$$mode ECO_CORNER=$$corner ECO_DEF=$(ECO_LAYOUT)/$$(echo $$layout | sed s/^eco/txs_eco/).def \
+	    ECO_SPEF=$(ECO_LAYOUT)/timing_$$layout.spef FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_splash -threads 2 flow/eco_timing.tcl > $(ECO_LAYOUT)/timing_$${layout}_$${mode}_$$corner.log 2>&1 & \
+	done; done; done; wait
+	python3 scripts/eco_judge.py --timing $(ECO_LAYOUT)/timing_*.log --setup-ps $(ECO_SIGNOFF_SETUP_PS) \
+	  --hold-ps $(ECO_SIGNOFF_HOLD_PS) --loss-ps $(ECO_SLACK_LOSS_PS) --start-def $(ECO_START)/txs_final.def \
+	  --eco-def $(ECO_LAYOUT)/txs_eco.def --changed $(ECO_LAYOUT)/changed_nets.txt --swept $(ECO_LAYOUT)/swept_cells.txt \
+	  > $(ECO_LAYOUT)/verdict.txt; status=$$?; cat $(ECO_LAYOUT)/verdict.txt; exit $$status
+	cp $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
+
+# The worst hold path of 1.0 at FF runs through hold14286; without it hold falls far below the
+# bar, and the stage must say so and fail.
+ECO_SELFTEST_BUFFER = hold14286
+eco-selftest:
+	@$(MAKE) --no-print-directory eco-layout ECO_LAYOUT=$(ECO_DIR)/selftest ECO_PLANT_BYPASS=$(ECO_SELFTEST_BUFFER) \
+	  > $(ECO_DIR)/selftest.log 2>&1; status=$$?; \
+	grep -E "^ECO: planted|^ECO: ECO layout|^ECO STAGE" $(ECO_DIR)/selftest.log; \
+	if [ $$status -ne 0 ] && grep -q "^ECO STAGE FAIL: hold FF" $(ECO_DIR)/selftest.log; then \
+	  echo "SELFTEST PASS: the stage fails on a planted edit that costs hold"; \
+	else echo "SELFTEST FAIL: the stage did not fail on hold with $(ECO_SELFTEST_BUFFER) taken out"; exit 1; fi
