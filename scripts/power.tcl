@@ -121,8 +121,15 @@ foreach port [all_inputs] {
 # register outputs by the register's RTL name; QN is the inverted bit
 set registers 0
 set register_misses {}
+set spare_cells 0
 foreach cell [all_registers -edge_triggered] {
   if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    continue
+  }
+  # Spare flops of an ECO have their clock and inputs tied and never switch.
+  if {[string match spare_* [get_full_name $cell]]} {
+    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 0 -duty 0
+    incr spare_cells
     continue
   }
   incr registers
@@ -137,7 +144,15 @@ foreach cell [all_registers -edge_triggered] {
 }
 
 # clock gate outputs by the model's port name
-set gates [get_cells -filter "ref_name =~ ICG*"]
+set gates {}
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  if {[string match spare_* [get_full_name $cell]]} {
+    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 0 -duty 0
+    incr spare_cells
+  } else {
+    lappend gates $cell
+  }
+}
 set cell_misses {}
 foreach cell $gates {
   # A copy of a gate at a clock tap is named after the original with _tap_ and the tap, and
@@ -162,6 +177,7 @@ foreach cell [get_cells -filter "ref_name =~ TIEHI* || ref_name =~ TIELO*"] {
 set matched [expr {$registers - [llength $register_misses]}]
 puts [format "POWER registers matched to RTL names: %d of %d" $matched $registers]
 puts [format "POWER clock gates annotated: %d of %d" [expr {[llength $gates] - [llength $cell_misses]}] [llength $gates]]
+puts "POWER spare flops and clock gates held still, their clocks and inputs tied: $spare_cells"
 
 # power at the typical corner
 report_power -digits 4
