@@ -31,19 +31,37 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function -j $(SIGNOFF_THREADS)
 
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
-# transparent, and the clock trunks and H-trees widened and drawn in one colour on top.
+# transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
+# ECO layout (make readme-picture-eco) the spare groups are drawn in a second colour as well.
 PICTURE_DIR = build/picture
-.PHONY: readme-picture
+PICTURE_DEF ?= $(FINAL_DEF)
+PICTURE_OUT ?= doc/txs_final.png
+PICTURE_SPARES ?=
+.PHONY: readme-picture readme-picture-eco
 readme-picture:
 	mkdir -p $(PICTURE_DIR)
-	FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
+	FLOW_DEF=$(PICTURE_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture_final.tcl > $(PICTURE_DIR)/picture.log 2>&1
 	convert $(PICTURE_DIR)/txs_clock.png -colorspace HSL -channel G -separate +channel -threshold 25% \
 	  -morphology Dilate Disk:1.5 $(PICTURE_DIR)/txs_clock_mask.png
 	convert $(PICTURE_DIR)/txs_cells.png \
 	  \( $(PICTURE_DIR)/txs_power.png -transparent black -channel A -evaluate multiply 0.5 +channel \) -composite \
 	  \( $(PICTURE_DIR)/txs_cells.png -fill "#ffd000" -colorize 100 \) $(PICTURE_DIR)/txs_clock_mask.png -composite \
-	  -resize 600x -colors 64 doc/txs_final.png
+	  $(PICTURE_DIR)/txs_composite.png
+	if [ -n "$(PICTURE_SPARES)" ]; then \
+	  FLOW_DEF=$(PICTURE_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture_spares.tcl > $(PICTURE_DIR)/spares.log 2>&1 \
+	    || { tail -3 $(PICTURE_DIR)/spares.log; exit 1; }; \
+	  convert $(PICTURE_DIR)/txs_spares.png $(PICTURE_DIR)/txs_spares_empty.png -alpha off -compose difference -composite \
+	    -colorspace Gray -threshold 10% -morphology Dilate Disk:4 $(PICTURE_DIR)/txs_spares_mask.png; \
+	  convert $(PICTURE_DIR)/txs_composite.png \( $(PICTURE_DIR)/txs_cells.png -fill "#ff30ff" -colorize 100 \) \
+	    $(PICTURE_DIR)/txs_spares_mask.png -composite $(PICTURE_DIR)/txs_composite.png; \
+	fi
+	convert $(PICTURE_DIR)/txs_composite.png -resize 600x -colors 64 $(PICTURE_OUT)
+
+readme-picture-eco:
+	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(ECO_LAYOUT)/txs_eco.def PICTURE_SPARES=1 \
+	  PICTURE_OUT=doc/txs_eco.png
 
 # The whole layout from a clean build to GDS, the sign-off command with the release bars, the
 # project's own checks on it, the power figures and ratios, and the hand-off views read back, each

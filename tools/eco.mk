@@ -110,3 +110,33 @@ eco-selftest:
 	if [ $$status -ne 0 ] && grep -q "^ECO STAGE FAIL: hold FF" $(ECO_DIR)/selftest.log; then \
 	  echo "SELFTEST PASS: the stage fails on a planted edit that costs hold"; \
 	else echo "SELFTEST FAIL: the stage did not fail on hold with $(ECO_SELFTEST_BUFFER) taken out"; exit 1; fi
+
+# Power of the ECO layout at TT from the patched RTL's bench activity, with the held-beat run
+# beside the three of release 1.0, against run record r9 and the specification's ratios.
+ECO_POWER = $(ECO_DIR)/power
+ECO_POWER_VARS = POWER_BUILD=$(ECO_POWER) POWER_DEF=$(ECO_LAYOUT)/txs_eco.def POWER_SPEF=$(ECO_LAYOUT)/txs_eco.spef \
+  POWER_RTL="$(ECO_RTL)" POWER_RUNS="full quarter idle held" POWER_TEST_held=held \
+  POWER_BENCH="$(addprefix $(ECO_SRC)/tb/,models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x128.sv models/fakeregfile_64x64.sv) \
+    model/txs_model_pkg.sv $(addprefix $(ECO_SRC)/tb/,txs_tb_pkg.sv txs_tb.sv txs_power_tb.sv)"
+.PHONY: eco-power
+eco-power:
+	@test -f $(ECO_LAYOUT)/txs_eco.def || { echo "ECO POWER FAIL: no ECO layout, make eco first"; exit 1; }
+	$(MAKE) --no-print-directory -j4 $(ECO_POWER_VARS) $(foreach run,full quarter idle held,$(ECO_POWER)/$(run).power)
+	python3 scripts/power_ratio.py --full $(ECO_POWER)/full.power --quarter $(ECO_POWER)/quarter.power \
+	  --idle $(ECO_POWER)/idle.power
+	python3 scripts/eco_power_check.py --record runs/r9_release.rst --full $(ECO_POWER)/full.power \
+	  --quarter $(ECO_POWER)/quarter.power --idle $(ECO_POWER)/idle.power --held $(ECO_POWER)/held.power
+
+# The reason for the ECO, measured on release 1.0: the clock-gating bench's held-beat case on the
+# 1.0 RTL, which fails and prints its edge counts, and the power of the held run's window on the
+# rebuilt 1.0 layout with the 1.0 RTL's activity.
+ECO_REASON = $(ECO_DIR)/reason
+.PHONY: eco-reason
+eco-reason:
+	-$(MAKE) --no-print-directory eco-gating-base
+	$(MAKE) --no-print-directory POWER_BUILD=$(ECO_REASON) POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(ORFS_RESULTS)/6_final.spef \
+	  POWER_RTL="$(ECO_BASE)/rtl/txs_pkg.sv $(filter-out $(ECO_BASE)/rtl/txs_pkg.sv,$(wildcard $(ECO_BASE)/rtl/*.sv))" \
+	  POWER_RUNS=held POWER_TEST_held=held \
+	  POWER_BENCH="$(addprefix $(ECO_SRC)/tb/,models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x128.sv models/fakeregfile_64x64.sv) \
+	    model/txs_model_pkg.sv $(addprefix $(ECO_SRC)/tb/,txs_tb_pkg.sv txs_tb.sv txs_power_tb.sv)" $(ECO_REASON)/held.power
+	grep -E "^POWER run" $(ECO_REASON)/held.power
