@@ -36,6 +36,7 @@ SYNCHRONIZER = re.compile(r"^\\?u_(core|axi)_reset_sync\.")
 SYNCHRONIZER_FLOPS = 4
 CHAIN_BUFFERS = ("BUF", "INV", "HB", "CKINV")
 CLOCK_CELLS = {"BUF": "A", "INV": "A", "HB": "A", "CKINV": "A", "ICG": "CLK"}
+SPARE = "spare_"
 
 failures = 0
 
@@ -287,8 +288,10 @@ def check_cells(design, masters, core, macro_boxes, halo):
     cell_area = sum(masters[c[0]][1] * masters[c[0]][2] for _, c in cells)
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macro_boxes)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    spares = sum(1 for name, _ in cells if name.startswith(SPARE))
     print(f"FIGURE cell_utilization_pct {100 * cell_area / (core_area - macro_area):.1f} "
-          f"(standard cells {cell_area:.0f} um2 over core {core_area:.0f} less macros {macro_area:.0f} um2)")
+          f"(standard cells {cell_area:.0f} um2 over core {core_area:.0f} less macros {macro_area:.0f} um2, "
+          f"{spares} spare_* cells among them)")
 
 
 def check_scan(design, masters):
@@ -298,7 +301,9 @@ def check_scan(design, masters):
         for instance, pin in connections:
             pins_of[instance][pin] = net
 
-    flops = [name for name, c in components.items() if c[0].startswith("SDFH")]
+    # Spare flops wait for a metal-only change, on no chain, so they are left out by name.
+    flops = [name for name, c in components.items() if c[0].startswith("SDFH") and not name.startswith(SPARE)]
+    spares = sum(1 for name, c in components.items() if c[0].startswith("SDFH") and name.startswith(SPARE))
     plain = sorted(name for name, c in components.items() if c[0].startswith("DFF"))
     strangers = [name for name in plain if not SYNCHRONIZER.match(name)]
     report(flops and not strangers and len(plain) == SYNCHRONIZER_FLOPS, "scan flops",
@@ -392,6 +397,7 @@ def check_scan(design, masters):
            + (f": {' '.join(synchronizers[:2])}" if synchronizers else ""))
     missing = len(set(flops) - on_chains)
     report(missing == 0, "scan coverage", f"{missing} of {len(flops)} scan flops on no chain")
+    print(f"exempt: {spares} spare_* flops")
 
 
 def main():

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Plants each fault of a list in a copy of a placed DEF and confirms that the floorplan check fails on it."""
+"""Plants each fault of a list in a copy of a placed DEF and confirms that the floorplan check fails on it,
+or passes on a control."""
 import argparse
 import os
 import re
@@ -18,6 +19,19 @@ def edit(text, command):
         y = re.search(r"PLACED \( -?\d+ (-?\d+) \)", statement).group(1)
         x, y = (right, y) if values[0] == "east" else (right // 2, 0)
         return text.replace(statement, re.sub(r"PLACED \( -?\d+ -?\d+ \)", f"PLACED ( {x} {y} )", statement))
+
+    if kind == "tied-flop":
+        # a scan flop and a tie-low cell for its clock and inputs, on the first scan flop's place
+        place = re.search(r"^\s*- \S+ SDFH\S+ \+ PLACED (\( -?\d+ -?\d+ \) \w+)", text, re.M).group(1)
+        low = f"{name}_low"
+        cells = (f"    - {name}_tie TIELOx1_ASAP7_75t_R + PLACED {place} ;\n"
+                 f"    - {name} SDFHx1_ASAP7_75t_R + PLACED {place} ;\n")
+        net = f"    - {low} ( {name}_tie L ) ( {name} CLK ) ( {name} D ) ( {name} SE ) ( {name} SI ) + USE SIGNAL ;\n"
+        for section, added, count in (("COMPONENTS", cells, 2), ("NETS", net, 1)):
+            total = int(re.search(rf"^{section} (\d+) ;", text, re.M).group(1)) + count
+            text = re.sub(rf"^{section} \d+ ;", f"{section} {total} ;", text, count=1, flags=re.M)
+            text = re.sub(rf"^END {section}", lambda match: added + match.group(0), text, count=1, flags=re.M)
+        return text
 
     if kind == "cut":
         net = re.search(rf"^\s*- {quoted} \( PIN {quoted} \).*?;", text, re.S | re.M).group(0)
@@ -76,6 +90,15 @@ def main():
         with open(path, "w") as handle:
             handle.write(damaged)
         code, output = run(path, arguments.config)
+
+        # a control ends in FLOORPLAN PASS and prints the named line
+        outcome, _, line = check.strip().partition(" ")
+        if outcome == "pass":
+            ok = damaged != original and code == 0 and line in output
+            passed &= ok
+            print(f"{'PASS' if ok else 'FAIL'} control '{name.strip()}': {command.strip()}, check exits {code}, "
+                  f"'{line}' {'printed' if line in output else 'not printed'}")
+            continue
         caught = damaged != original and code == 1 and f"FAIL {check.strip()}:" in output
         passed &= caught
         print(f"{'PASS' if caught else 'FAIL'} fault '{name.strip()}': {command.strip()}, check exits {code}, "

@@ -12,6 +12,7 @@ import utilization  # noqa: E402
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE = "spare_"
 
 
 def components(text):
@@ -47,18 +48,32 @@ def tie_gates(text):
 
 
 def ungate_flops(text, percent):
-    """Moves the given share of a netlist's flops onto the clock port, past every clock gate."""
-    pattern = re.compile(r"\b((?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\()(.*?)\);", re.S)
-    flops = list(pattern.finditer(text))
+    """Moves the given share of a netlist's flops onto the clock port, past every clock gate, spare
+    flops aside."""
+    pattern = re.compile(r"\b((?:DFF|SDF)\w+_ASAP7_75t_\w+\s+(\S+)\s*\()(.*?)\);", re.S)
+    flops = [match for match in pattern.finditer(text) if not match.group(2).startswith(SPARE)]
     wanted = math.ceil(percent / 100.0 * len(flops))
     if not wanted:
         raise ValueError("no flop to move")
     pieces, last = [], 0
     for match in flops[:wanted]:
-        pins = re.sub(r"\.CLK\([^()]*\)", ".CLK(clk)", match.group(2))
+        pins = re.sub(r"\.CLK\([^()]*\)", ".CLK(clk)", match.group(3))
         pieces += [text[last:match.start()], match.group(1), pins, ");"]
         last = match.end()
     return "".join(pieces) + text[last:]
+
+
+def tied_flop(text, name):
+    """Adds a scan flop to a netlist with its clock and inputs on a tie-low cell of its own and its
+    output open, as a spare flop is left."""
+    if re.search(rf"^\s*\w+ {re.escape(name)} ", text, re.M):
+        raise ValueError(f"the netlist already holds {name}")
+    low = f"{name}_low"
+    cells = (f" TIELOx1_ASAP7_75t_R {name}_tie (.L({low}));\n"
+             f" SDFHx1_ASAP7_75t_R {name} (.CLK({low}), .D({low}), .SE({low}), .SI({low}), .QN());\n")
+    text = re.sub(r"^(\s*)wire ", lambda match: f"{match.group(1)}wire {low};\n{match.group(0)}", text, count=1,
+                  flags=re.M)
+    return re.sub(r"^(\s*)endmodule", lambda match: cells + match.group(0), text, count=1, flags=re.M)
 
 
 def make_slvt(text, percent):
@@ -118,27 +133,34 @@ def truncate(text, percent):
     return text[:int(len(text) * percent / 100.0)]
 
 
-# one fault
+# one fault, of one or more edits joined by " + "
+def edited(text, edit, arguments):
+    kind, *values = edit.split()
+    if kind == "bypass-gates":
+        return bypass_gates(text)
+    if kind == "tie-gates":
+        return tie_gates(text)
+    if kind == "ungate-flops":
+        return ungate_flops(text, float(values[0]))
+    if kind == "tied-flop":
+        return tied_flop(text, values[0])
+    if kind == "slvt":
+        return make_slvt(text, float(values[0]))
+    if kind == "shrink-rows":
+        return shrink_rows(text, float(values[0]))
+    if kind == "add-cells":
+        return add_cells(text, float(values[0]), arguments.lef_dir)
+    if kind == "truncate":
+        return truncate(text, float(values[0]))
+    raise ValueError(f"unknown edit {kind}")
+
+
 def damaged_copy(source, edit, out, arguments):
     with open(source) as handle:
         original = handle.read()
-    kind, *values = edit.split()
-    if kind == "bypass-gates":
-        damaged = bypass_gates(original)
-    elif kind == "tie-gates":
-        damaged = tie_gates(original)
-    elif kind == "ungate-flops":
-        damaged = ungate_flops(original, float(values[0]))
-    elif kind == "slvt":
-        damaged = make_slvt(original, float(values[0]))
-    elif kind == "shrink-rows":
-        damaged = shrink_rows(original, float(values[0]))
-    elif kind == "add-cells":
-        damaged = add_cells(original, float(values[0]), arguments.lef_dir)
-    elif kind == "truncate":
-        damaged = truncate(original, float(values[0]))
-    else:
-        raise ValueError(f"unknown edit {kind}")
+    damaged = original
+    for step in edit.split(" + "):
+        damaged = edited(damaged, step, arguments)
     if damaged == original:
         raise ValueError("the edit changes nothing")
     with open(out, "w") as handle:

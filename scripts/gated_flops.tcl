@@ -55,11 +55,18 @@ proc gated {net} {
   return $verdict($net)
 }
 
-# count, memories aside
+# Count, memories aside. Spare flops wait for a metal-only change with their clock tied, so
+# they are left out by name and counted apart.
 set flops 0
 set behind_gates 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    continue
+  }
+  if {[string match spare_* [get_name $cell]]} {
+    incr spares
     continue
   }
   incr flops
@@ -68,6 +75,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 set share [expr {$flops ? 100.0 * $behind_gates / $flops : 0.0}]
 puts [format "FIGURE gated_flops_pct %.1f (%d of %d flops behind clock gates)" $share $behind_gates $flops]
+puts "exempt: $spares spare_* flops"
 if {$flops == 0 || $share < $target} {
   puts [format "GATED FLOPS FAIL: %.1f%% is below the specification's %.0f%%" $share $target]
   exit 1

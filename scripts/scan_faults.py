@@ -65,8 +65,10 @@ def plant(text, chains, kind, values):
         return set_pin(text, instance(text, chain[len(chain) // 2]), "SE", "1'b0")
 
     if kind == "gate":
-        # the first clock gate in the netlist ignores scan_en
-        statement = re.search(r"^ ICG\S+ \S+ +\((.*?)\);$", text, re.S | re.M)
+        # The first clock gate in the netlist ignores scan_en. A spare gate drives nothing, so it
+        # is passed over.
+        statement = next((match for match in re.finditer(r"^ ICG\S+ (\S+) +\((.*?)\);$", text, re.S | re.M)
+                          if not match.group(1).startswith("spare_")), None)
         if not statement:
             raise LookupError("no clock gate in the netlist")
         return set_pin(text, statement, "SE", "1'b0")

@@ -44,10 +44,11 @@ def read_def(path):
     if not re.search(r"^END DESIGN", text, re.M):
         raise ValueError(f"{path} has no END DESIGN")
     components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    masters = re.findall(r"^\s*- \S+ (\S+)", components.group(2), re.M)
-    if len(masters) != int(components.group(1)):
-        raise ValueError(f"COMPONENTS announces {components.group(1)} and holds {len(masters)}")
-    return units, rows, masters
+    found = re.findall(r"^\s*- (\S+) (\S+)", components.group(2), re.M)
+    if len(found) != int(components.group(1)):
+        raise ValueError(f"COMPONENTS announces {components.group(1)} and holds {len(found)}")
+    spares = sum(1 for name, _ in found if name.startswith("spare_"))
+    return units, rows, [master for _, master in found], spares
 
 
 def core_box(units, rows, sites):
@@ -82,7 +83,7 @@ def main():
 
     try:
         masters, sites = read_lefs(arguments.lef_dir)
-        units, rows, placed = read_def(arguments.def_file)
+        units, rows, placed, spares = read_def(arguments.def_file)
         synthesized = netlist_masters(arguments.netlist)
         density_pct = read_density(arguments.config)
     except (OSError, AttributeError, ValueError) as error:
@@ -113,7 +114,8 @@ def main():
     print(f"FIGURE start_utilization_pct {start_pct:.2f} (cells {netlist_cells:.0f} um2, flops as scan flops, and "
           f"macros {netlist_macros:.0f} um2 over a core of {core_width:.3f} x {core_height:.3f} um)")
 
-    # cell utilization of the layout, taps in and fill and decap aside, over the core less the macros
+    # cell utilization of the layout, taps and spare cells in and fill and decap aside, over the core
+    # less the macros
     kinds = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
     for name in placed:
         kind, area = masters[name]
@@ -125,7 +127,7 @@ def main():
     cell_pct = 100.0 * kinds["cells"] / free_area
     print(f"FIGURE cell_utilization_pct {cell_pct:.2f} (cells {kinds['cells']:.0f} um2, of them taps "
           f"{kinds['taps']:.0f} um2, over the core less macros, {free_area:.0f} um2; fill and decap "
-          f"{kinds['fill']:.0f} um2 aside)")
+          f"{kinds['fill']:.0f} um2 aside; {spares} spare_* cells among the cells)")
 
     misses = []
     if not start_floor_pct <= start_pct <= START_TARGET_PCT:

@@ -8,7 +8,8 @@ LIMIT = 28.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
-def masters(path):
+def instances(path):
+    """Instance and master of each component of a DEF, or of each kit cell of a netlist."""
     with open(path) as handle:
         text = handle.read()
 
@@ -17,13 +18,13 @@ def masters(path):
         components = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
         if not components or not re.search(r"^END DESIGN", text, re.M):
             raise ValueError(f"{path} has no COMPONENTS section or no END DESIGN")
-        names = re.findall(r"^\s*- \S+ (\S+)", components.group(2), re.M)
-        if len(names) != int(components.group(1)):
-            raise ValueError(f"{path} announces {components.group(1)} components and holds {len(names)}")
-        return names
+        found = re.findall(r"^\s*- (\S+) (\S+)", components.group(2), re.M)
+        if len(found) != int(components.group(1)):
+            raise ValueError(f"{path} announces {components.group(1)} components and holds {len(found)}")
+        return found
     if not re.search(r"^\s*endmodule", text, re.M):
         raise ValueError(f"{path} has no endmodule")
-    return re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", text, re.M)
+    return [(name, master) for master, name in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(", text, re.M)]
 
 
 def main():
@@ -31,18 +32,20 @@ def main():
         print("VT SHARE FAIL: give one netlist (.v) or DEF")
         return 1
     try:
-        names = masters(sys.argv[1])
+        found = instances(sys.argv[1])
     except (OSError, ValueError) as error:
         print(f"VT SHARE FAIL: {error}")
         return 1
 
-    # flavours of logic cells, taps and fill aside
-    flavours = Counter(re.search(r"_ASAP7_75t_(\w+)$", name).group(1) for name in names
-                       if "_ASAP7_75t_" in name and not name.startswith(PHYSICAL))
+    # flavours of logic cells, taps and fill aside; spare cells count like any other
+    logic = [(name, master) for name, master in found if "_ASAP7_75t_" in master and not master.startswith(PHYSICAL)]
+    flavours = Counter(re.search(r"_ASAP7_75t_(\w+)$", master).group(1) for _, master in logic)
+    spares = sum(1 for name, _ in logic if name.startswith("spare_"))
     cells = sum(flavours.values())
     share = 100.0 * flavours["SL"] / cells if cells else 0.0
     print(f"FIGURE slvt_share_pct {share:.1f} ({flavours['SL']} of {cells} standard cells; "
-          + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items())) + ")")
+          + ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
+          + f"; {spares} spare_* cells among them)")
     if not cells or share > LIMIT:
         print(f"VT SHARE FAIL: {share:.1f}% above the specification's {LIMIT:.0f}% or no cells found")
         return 1
