@@ -1,0 +1,130 @@
+# TXS release 1.1 sign-off configuration: the ECO on the routed release 1.0 database
+include = "signoff/txs.limits.toml"
+name = "txs-eco"
+design = "eco/txs_eco.json"
+
+# axi_clk is clk divided by two outside the block, rising edges aligned, so the domains are
+# timed as one and need no synchronizer between them.
+related_clocks = [["axi_clk", "clk"]]
+
+[files]
+synth = "build/eco/synth/txs.v"
+def = "build/eco/layout/txs_eco.def"
+gds = "build/eco/layout/txs_eco.gds"
+
+# The ECO keeps what release 1.0 closed. Fill is taken out wherever a new cell or a spare group
+# is placed and put back after routing, and the spare cells are new fixed cells on no clock tree
+# or scan chain.
+[frozen]
+start = "build/eco/start/txs_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "spare_*"]
+reason = "FILLER_* fillers are removed where the new cells and the spare groups are placed; spare_* cells are new fixed cells, on no clock tree or scan chain, with inputs tied and outputs open"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_shift.sdc"]
+
+# In shift mode the ports keep their functional budgets, which the 10 ns clock meets easily.
+[[timing.port]]
+name = "resid_*"
+modes = ["shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]
+
+# Scan ports get half the period of their chain's clock, in either mode.
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after the placement without pins"
+
+# reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and pass two-flop synchronizers on assertion and release"
+
+# ports that the netlist leaves unread or constant
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word addressed, and the interface specification ignores address bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a field above bit 27"
+
+# the specification's clock targets, which match the pipe's clock spine
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
+
+# the ECO's own targets: no start cell moved, and only the gates of the swept enable cone removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# PLACEHOLDER: min and max become the swept cone's cell count that the ECO stage prints; -1 fails
+# until then.
+[[goal]]
+figure = "cells_removed"
+min = -1
+max = -1
+
+# Clock-gate enables held high change no port, so the bench can't see them; the clock-gating
+# testbench must pass on the patched copy and fail with each of these planted in it. The queue's
+# fault is written against the enable as the ECO leaves it.
+[[fault]]
+patch = "tests/faults/eco_queue_gate_held.patch"
+command = "make eco-gating"
+says = "GATING FAIL queue: enable of u_queue.u_unit_gate still high 200 cycles after the power-up reset"
+
+[[fault]]
+patch = "tests/faults/eco_quantizer_gate_held.patch"
+command = "make eco-gating"
+says = "u_quantizer.u_gate_4 still high 200 cycles after the power-up reset"
+
+# PLACEHOLDER: says becomes the GATING FAIL line of the held-beat case.
+[[fault]]
+patch = "tests/faults/eco_enable_reverted.patch"
+command = "make eco-gating"
+says = "PLACEHOLDER: the GATING FAIL line of the held-beat case"
