@@ -6,8 +6,8 @@ SIGNOFF_THREADS ?= 8
 # the flow scripts read the platform from the environment
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: test function layout-checks
-test: function layout-checks gating
+.PHONY: test function eco-function layout-checks
+test: eco-function layout-checks gating
 
 # the layout to global placement and what is judged on it, beside the function checks under -j2;
 # the flow itself runs one step at a time, since its stages share files
@@ -27,6 +27,16 @@ include scripts/power.mk
 # testbench, coverage, mutants, planted faults and the locked limits
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function -j $(SIGNOFF_THREADS)
+
+# The same on the release 1.1 ECO's patched copy, after those of the release, so that the landing
+# test keeps two jobs at a time. Coverage is left to the release's RTL, which the patch changes by
+# one term.
+ECO_CONFIG = signoff/txs_eco.toml
+eco-function: function
+	$(MAKE) -j1 eco-sources
+	test -f eco/txs_eco.json || { echo "eco-function: no eco/txs_eco.json"; exit 1; }
+	test -d build/eco/src || { echo "eco-function: make eco-sources made no build/eco/src"; exit 1; }
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,faults --out build/signoff/eco_function -j $(SIGNOFF_THREADS)
 
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top.

@@ -119,7 +119,9 @@ The landing test, which `.ci/run` calls, is:
 
 It runs the sign-off command on the locked limits, the design description, the testbench,
 its coverage, its mutants and the planted faults (the two held-high clock-gate enables against
-the clock-gating bench), the model self-test, the clock-gating bench, synthesis and placement,
+the clock-gating bench), then the same checks but coverage on the release 1.1 ECO's patched
+copy (`make eco-function`, configured in `signoff/txs_eco.toml`), the model self-test, the
+clock-gating bench, synthesis and placement,
 the early sign-off check on the placed DEF, equivalence of the placed netlist with the RTL, and
 the project's own checks on the placed layout with their self-tests (floorplan and scan plan,
 utilization, the four-state reset simulation, the gated-flop and SLVT shares, the power ratio
