@@ -94,8 +94,8 @@ def run_session(arguments, side, mode, corner, free_ports):
     environment = dict(os.environ, TIMING_SIDE=side, TIMING_CORNER=corner, TIMING_FREE_PORTS=free_ports,
                        TIMING_SDC=os.path.join(arguments.views, f"txs_{mode}.sdc"), TIMING_OUT=out + ".part")
     if side == "routed":
-        inputs = [environment["TIMING_SDC"], os.path.join(arguments.views, "txs.spef"), arguments.def_file,
-                  arguments.timing_script]
+        inputs = [environment["TIMING_SDC"], arguments.spef or os.path.join(arguments.views, "txs.spef"),
+                  arguments.def_file, arguments.timing_script]
         if arguments.routed_fixed or (os.path.isfile(out) and all(
                 os.path.isfile(name) and os.path.getmtime(name) < os.path.getmtime(out) for name in inputs)):
             return out
@@ -534,6 +534,7 @@ def main():
     parser.add_argument("--views", required=True, help="hand-off folder")
     parser.add_argument("--routed", required=True, help="folder of the routed layout's timing tables")
     parser.add_argument("--def-file", required=True, help="DEF of the routed layout")
+    parser.add_argument("--spef", help="parasitics of the routed layout; default: the hand-off's txs.spef")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layer types")
     parser.add_argument("--cell-lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--differences", required=True, help="explained differences")
