@@ -120,7 +120,7 @@ gated-flops:
 	@for design in $(CHECKS_DESIGNS); do \
 	  DESIGN_FILE=$$design FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/gated_flops.tcl \
 	    > $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log 2>&1; status=$$?; \
-	  echo "$$design: $$(grep -E '^FIGURE|^GATED FLOPS' $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log | tr '\n' ' ')"; \
+	  echo "$$design: $$(grep -E '^FIGURE|^exempt|^GATED FLOPS' $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log | tr '\n' ' ')"; \
 	  [ $$status -eq 0 ] || { tail -3 $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log; \
 	    grep -q "^GATED FLOPS FAIL" $(CHECKS_BUILD)/gated_flops_$$(basename $$design).log \
 	      || echo "GATED FLOPS FAIL: $$design can't be judged"; exit 1; }; \
@@ -186,11 +186,15 @@ eco-route-selftest:
 # Read-back of the hand-off views: each Liberty view in a wrapper in sta against the routed layout's
 # own port slacks in openroad, a session a mode and corner, and the LEF against the routed DEF; the
 # self-test damages copies of the views from tests/cases/handoff_faults.txt. make handoff comes first.
+# The routed layout is the DEF and SPEF given here, with its port slacks kept in HANDOFF_ROUTED.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_DEF ?= $(CHECKS_FLOW)/txs_final.def
+HANDOFF_CHECK_SPEF ?= $(HANDOFF_DIR)/txs.spef
+HANDOFF_ROUTED ?= $(HANDOFF_CHECK)/routed
 HANDOFF_LEFS = $(FLOW_HOME)/platforms/asap7/lef
-HANDOFF_CHECK_RUN = python3 scripts/handoff_check.py --routed $(HANDOFF_CHECK)/routed --def-file $(HANDOFF_DEF) \
+HANDOFF_CHECK_RUN = python3 scripts/handoff_check.py --routed $(HANDOFF_ROUTED) --def-file $(HANDOFF_DEF) \
+  --spef $(HANDOFF_CHECK_SPEF) \
   --tech-lef $(HANDOFF_LEFS)/asap7_tech_1x_201209.lef \
   --cell-lef $(wildcard $(HANDOFF_LEFS)/asap7sc7p5t_28_*_1x_*.lef) $(HANDOFF_LEFS)/fakeram_256x128.lef \
   $(HANDOFF_LEFS)/fakeregfile_64x64.lef --differences tests/cases/handoff_differences.txt

@@ -127,10 +127,17 @@ unit-cells:
 # views for chip integration from the routed layout: GDS, LEF, Liberty at SS and FF, netlist,
 # SPEF and the resolved constraints of both modes, one laypnr session a view, and the manifest
 # that names the commit and the database of each. The Liberty views are written without port
-# drivers, the constraints with them.
+# drivers, the constraints with them. The layout's files default to the flow's own; a layout
+# with spare cells hands their list off too, given as HANDOFF_SPARES.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS ?= build/handoff_logs
 HANDOFF_RELEASE ?= 1.0
+HANDOFF_ODB ?= $(ORFS_RESULTS)/6_final.odb
+HANDOFF_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+HANDOFF_GDS ?= $(ORFS_RESULTS)/6_final.gds
+HANDOFF_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+HANDOFF_FLOW_COMMIT ?= $(FINAL_COMMIT)
+HANDOFF_SPARES ?=
 HANDOFF_SESSIONS = timing:func:SS timing:func:FF constraints:func:SS constraints:shift:SS
 .PHONY: handoff
 handoff:
@@ -139,11 +146,12 @@ handoff:
 	for session in $(HANDOFF_SESSIONS); do \
 	  view=$${session%%:*}; corner=$${session##*:}; mode=$${session#*:}; mode=$${mode%:*}; \
 	  log=$(HANDOFF_LOGS)/$${view}_$${mode}_$$corner.log; \
-	  HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(ORFS_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(ORFS_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) \
+	    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/handoff_views.tcl > $$log 2>&1 \
 	    || { tail -5 $$log; echo "HANDOFF FAIL: session $$session"; exit 1; }; \
 	  ! grep -E "^\[ERROR" $$log || { echo "HANDOFF FAIL: session $$session reports errors"; exit 1; }; \
 	done
-	python3 scripts/handoff_manifest.py --results $(ORFS_RESULTS) --views $(HANDOFF_DIR) \
-	  --release $(HANDOFF_RELEASE) --flow-commit $(FINAL_COMMIT)
+	python3 scripts/handoff_manifest.py --odb $(HANDOFF_ODB) --spef $(HANDOFF_SPEF) --gds $(HANDOFF_GDS) \
+	  --netlist $(HANDOFF_NETLIST) $(if $(HANDOFF_SPARES),--spares $(HANDOFF_SPARES)) --views $(HANDOFF_DIR) \
+	  --release $(HANDOFF_RELEASE) --flow-commit $(HANDOFF_FLOW_COMMIT)
