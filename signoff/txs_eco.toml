@@ -12,14 +12,16 @@ synth = "build/eco/synth/txs.v"
 def = "build/eco/layout/txs_eco.def"
 gds = "build/eco/layout/txs_eco.gds"
 
-# The ECO keeps what release 1.0 closed. Fill is taken out wherever a new cell or a spare group
-# is placed and put back after routing, and the spare cells are new fixed cells on no clock tree
-# or scan chain.
+# The frozen check does not compare fill, so the fillers taken out for new cells and spare groups
+# need no entry, and an entry that matches no change fails. A spare flop counts as a change of the
+# clock tree, though its clock pin is tied. The gates swept from the old enable cone are removed
+# start cells, which join the list by name, as the placement item prints them, once the ECO stage
+# has given them.
 [frozen]
 start = "build/eco/start/txs_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "spare_*"]
-reason = "FILLER_* fillers are removed where the new cells and the spare groups are placed; spare_* cells are new fixed cells, on no clock tree or scan chain, with inputs tied and outputs open"
+except = ["spare_*"]
+reason = "spare_* cells are new fixed cells for later metal-only changes, on no clock tree or scan chain, with their inputs tied by their group's tie cells and their outputs open"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -103,8 +105,8 @@ max = 0.080
 figure = "cells_moved"
 max = 0
 
-# PLACEHOLDER: min and max become the swept cone's cell count that the ECO stage prints; -1 fails
-# until then.
+# PLACEHOLDER: min and max become the count of the swept cone's cells that the ECO stage prints;
+# -1 fails until then.
 [[goal]]
 figure = "cells_removed"
 min = -1
