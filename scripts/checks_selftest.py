@@ -63,14 +63,17 @@ def ungate_flops(text, percent):
     return "".join(pieces) + text[last:]
 
 
-def tied_flop(text, name):
-    """Adds a scan flop to a netlist with its clock and inputs on a tie-low cell of its own and its
-    output open, as a spare flop is left."""
-    if re.search(rf"^\s*\w+ {re.escape(name)} ", text, re.M):
-        raise ValueError(f"the netlist already holds {name}")
+def tied_flops(text, name, percent):
+    """Adds scan flops, the given share of a netlist's flops, with their clock and inputs on a tie-low
+    cell and their outputs open, as spare flops are left. They are named NAME_0, NAME_1 and so on."""
+    flops = len(re.findall(r"\b(?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\(", text))
+    count = math.ceil(percent / 100.0 * flops)
+    if not count or re.search(rf"^\s*\w+ {re.escape(name)}_", text, re.M):
+        raise ValueError(f"no flop to add, or the netlist already holds {name}_*")
     low = f"{name}_low"
-    cells = (f" TIELOx1_ASAP7_75t_R {name}_tie (.L({low}));\n"
-             f" SDFHx1_ASAP7_75t_R {name} (.CLK({low}), .D({low}), .SE({low}), .SI({low}), .QN());\n")
+    cells = f" TIELOx1_ASAP7_75t_R {name}_tie (.L({low}));\n" + "".join(
+        f" SDFHx1_ASAP7_75t_R {name}_{index} (.CLK({low}), .D({low}), .SE({low}), .SI({low}), .QN());\n"
+        for index in range(count))
     text = re.sub(r"^(\s*)wire ", lambda match: f"{match.group(1)}wire {low};\n{match.group(0)}", text, count=1,
                   flags=re.M)
     return re.sub(r"^(\s*)endmodule", lambda match: cells + match.group(0), text, count=1, flags=re.M)
@@ -133,34 +136,29 @@ def truncate(text, percent):
     return text[:int(len(text) * percent / 100.0)]
 
 
-# one fault, of one or more edits joined by " + "
-def edited(text, edit, arguments):
-    kind, *values = edit.split()
-    if kind == "bypass-gates":
-        return bypass_gates(text)
-    if kind == "tie-gates":
-        return tie_gates(text)
-    if kind == "ungate-flops":
-        return ungate_flops(text, float(values[0]))
-    if kind == "tied-flop":
-        return tied_flop(text, values[0])
-    if kind == "slvt":
-        return make_slvt(text, float(values[0]))
-    if kind == "shrink-rows":
-        return shrink_rows(text, float(values[0]))
-    if kind == "add-cells":
-        return add_cells(text, float(values[0]), arguments.lef_dir)
-    if kind == "truncate":
-        return truncate(text, float(values[0]))
-    raise ValueError(f"unknown edit {kind}")
-
-
+# one fault
 def damaged_copy(source, edit, out, arguments):
     with open(source) as handle:
         original = handle.read()
-    damaged = original
-    for step in edit.split(" + "):
-        damaged = edited(damaged, step, arguments)
+    kind, *values = edit.split()
+    if kind == "bypass-gates":
+        damaged = bypass_gates(original)
+    elif kind == "tie-gates":
+        damaged = tie_gates(original)
+    elif kind == "ungate-flops":
+        damaged = ungate_flops(original, float(values[0]))
+    elif kind == "tied-flops":
+        damaged = tied_flops(original, values[0], float(values[1]))
+    elif kind == "slvt":
+        damaged = make_slvt(original, float(values[0]))
+    elif kind == "shrink-rows":
+        damaged = shrink_rows(original, float(values[0]))
+    elif kind == "add-cells":
+        damaged = add_cells(original, float(values[0]), arguments.lef_dir)
+    elif kind == "truncate":
+        damaged = truncate(original, float(values[0]))
+    else:
+        raise ValueError(f"unknown edit {kind}")
     if damaged == original:
         raise ValueError("the edit changes nothing")
     with open(out, "w") as handle:
