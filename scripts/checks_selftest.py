@@ -12,6 +12,7 @@ import utilization  # noqa: E402
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE = "spare_"
 
 
 def components(text):
@@ -47,18 +48,35 @@ def tie_gates(text):
 
 
 def ungate_flops(text, percent):
-    """Moves the given share of a netlist's flops onto the clock port, past every clock gate."""
-    pattern = re.compile(r"\b((?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\()(.*?)\);", re.S)
-    flops = list(pattern.finditer(text))
+    """Moves the given share of a netlist's flops onto the clock port, past every clock gate, spare
+    flops aside."""
+    pattern = re.compile(r"\b((?:DFF|SDF)\w+_ASAP7_75t_\w+\s+(\S+)\s*\()(.*?)\);", re.S)
+    flops = [match for match in pattern.finditer(text) if not match.group(2).startswith(SPARE)]
     wanted = math.ceil(percent / 100.0 * len(flops))
     if not wanted:
         raise ValueError("no flop to move")
     pieces, last = [], 0
     for match in flops[:wanted]:
-        pins = re.sub(r"\.CLK\([^()]*\)", ".CLK(clk)", match.group(2))
+        pins = re.sub(r"\.CLK\([^()]*\)", ".CLK(clk)", match.group(3))
         pieces += [text[last:match.start()], match.group(1), pins, ");"]
         last = match.end()
     return "".join(pieces) + text[last:]
+
+
+def tied_flops(text, name, percent):
+    """Adds scan flops, the given share of a netlist's flops, with their clock and inputs on a tie-low
+    cell and their outputs open, as spare flops are left. They are named NAME_0, NAME_1 and so on."""
+    flops = len(re.findall(r"\b(?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\(", text))
+    count = math.ceil(percent / 100.0 * flops)
+    if not count or re.search(rf"^\s*\w+ {re.escape(name)}_", text, re.M):
+        raise ValueError(f"no flop to add, or the netlist already holds {name}_*")
+    low = f"{name}_low"
+    cells = f" TIELOx1_ASAP7_75t_R {name}_tie (.L({low}));\n" + "".join(
+        f" SDFHx1_ASAP7_75t_R {name}_{index} (.CLK({low}), .D({low}), .SE({low}), .SI({low}), .QN());\n"
+        for index in range(count))
+    text = re.sub(r"^(\s*)wire ", lambda match: f"{match.group(1)}wire {low};\n{match.group(0)}", text, count=1,
+                  flags=re.M)
+    return re.sub(r"^(\s*)endmodule", lambda match: cells + match.group(0), text, count=1, flags=re.M)
 
 
 def make_slvt(text, percent):
@@ -129,6 +147,8 @@ def damaged_copy(source, edit, out, arguments):
         damaged = tie_gates(original)
     elif kind == "ungate-flops":
         damaged = ungate_flops(original, float(values[0]))
+    elif kind == "tied-flops":
+        damaged = tied_flops(original, values[0], float(values[1]))
     elif kind == "slvt":
         damaged = make_slvt(original, float(values[0]))
     elif kind == "shrink-rows":
