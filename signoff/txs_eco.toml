@@ -20,8 +20,8 @@ gds = "build/eco/layout/txs_eco.gds"
 [frozen]
 start = "build/eco/start/txs_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*"]
-reason = "spare_* cells are new fixed cells for later metal-only changes, on no clock tree or scan chain, with their inputs tied by their group's tie cells and their outputs open"
+except = ["spare_*", "_105285_", "_105284_", "_105283_", "_105279_", "_105282_", "rebuffer1162", "rebuffer1161"]
+reason = "spare_* cells are new fixed cells for later metal-only changes, on no clock tree or scan chain, with their inputs tied by their group's tie cells and their outputs open; the seven named gates are the old enable cone of the queue's unit clock gate, which the new cone replaced and the ECO stage swept"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -105,12 +105,10 @@ max = 0.080
 figure = "cells_moved"
 max = 0
 
-# PLACEHOLDER: min and max become the count of the swept cone's cells that the ECO stage prints;
-# -1 fails until then.
 [[goal]]
 figure = "cells_removed"
-min = -1
-max = -1
+min = 7
+max = 7
 
 # Clock-gate enables held high change no port, so the bench can't see them; the clock-gating
 # testbench must pass on the patched copy and fail with each of these planted in it. The queue's
@@ -125,8 +123,7 @@ patch = "tests/faults/eco_quantizer_gate_held.patch"
 command = "make eco-gating"
 says = "u_quantizer.u_gate_4 still high 200 cycles after the power-up reset"
 
-# PLACEHOLDER: says becomes the GATING FAIL line of the held-beat case.
 [[fault]]
 patch = "tests/faults/eco_enable_reverted.patch"
 command = "make eco-gating"
-says = "PLACEHOLDER: the GATING FAIL line of the held-beat case"
+says = "GATING FAIL held-beat enable-clear: 2000 edges of 21 queue gated clocks"
