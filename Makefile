@@ -73,12 +73,42 @@ readme-picture-eco:
 	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(ECO_LAYOUT)/txs_eco.def PICTURE_SPARES=1 \
 	  PICTURE_OUT=doc/txs_eco.png
 
-# The whole layout from a clean build to GDS, the sign-off command with the release bars, the
-# project's own checks on it, the power figures and ratios, and the hand-off views read back, each
-# with its self-tests; every part runs, and the target fails if any part failed.
+# Release 1.1 from a clean build: the 1.0 layout rebuilt and checked against run record r9, the
+# ECO stage on it, the sign-off command on the ECO configuration with the release bars, the
+# stage's self-test, the project's own checks and their self-tests on the ECO layout, its power
+# against release 1.0, the reason run on 1.0, and the 1.1 hand-off views read back. Every part
+# runs, and the target fails if any part failed.
 SIGNOFF_FLAGS ?= --release
-.PHONY: signoff
+ECO_CHECKS_VARS = CHECKS_BUILD=$(ECO_DIR)/checks CHECKS_DEF=$(ECO_LAYOUT)/txs_eco.def \
+  CHECKS_NETLIST=$(ECO_LAYOUT)/txs_eco.v CHECKS_SYNTH_NETLIST=$(ECO_SYNTH) CHECKS_RTL="$(ECO_RTL)" \
+  CLOCK_DEF=$(ECO_LAYOUT)/txs_eco.def CLOCK_SPEF=$(ECO_LAYOUT)/txs_eco.spef SCAN_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
+  SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt SCAN_BUILD=$(ECO_DIR)/scan_shift
+ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HANDOFF_SPEF=$(ECO_LAYOUT)/txs_eco.spef \
+  HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
+  HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
+  HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
+.PHONY: signoff signoff-1.0
 signoff:
+	$(MAKE) -j1 final
+	$(MAKE) -j1 eco-sources
+	$(MAKE) -j1 eco
+	failed=""; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_eco -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) -j1 eco-selftest || failed="$$failed eco-selftest"; \
+	$(MAKE) -j1 checks $(ECO_CHECKS_VARS) || failed="$$failed checks"; \
+	$(MAKE) -j1 checks-selftest $(ECO_CHECKS_VARS) || failed="$$failed checks-selftest"; \
+	$(MAKE) -j1 eco-power || failed="$$failed eco-power"; \
+	$(MAKE) -j1 power-selftest-layout $(ECO_POWER_VARS) || failed="$$failed power-selftest-layout"; \
+	$(MAKE) -j1 eco-reason || failed="$$failed eco-reason"; \
+	$(MAKE) -j1 handoff $(ECO_HANDOFF_VARS) || failed="$$failed handoff"; \
+	$(MAKE) -j1 handoff-check $(ECO_HANDOFF_VARS) || failed="$$failed handoff-check"; \
+	$(MAKE) -j1 handoff-check-selftest $(ECO_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff: release 1.1 passed the sign-off command, the ECO stage's self-test, the own checks and their self-tests, the power comparison with release 1.0 and the hand-off read-back"
+
+# Release 1.0 as it was signed off: the whole layout, the sign-off command with the release bars,
+# the own checks, the power figures and ratios, and the hand-off views read back.
+signoff-1.0:
 	$(MAKE) -j1 final
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
@@ -89,5 +119,5 @@ signoff:
 	$(MAKE) -j1 handoff || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest || failed="$$failed handoff-check-selftest"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off command, the own checks, their self-tests, the power ratios and the hand-off read-back all passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff-1.0: the sign-off command, the own checks, their self-tests, the power ratios and the hand-off read-back all passed"

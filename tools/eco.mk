@@ -51,6 +51,7 @@ eco-layout:
 	@test -f $(ECO_SYNTH) || { echo "ECO STAGE FAIL: no $(ECO_SYNTH), make eco-synth first"; exit 1; }
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)
+	echo "$$(git describe --always --dirty --tags) ($$(git rev-parse HEAD))" > $(ECO_LAYOUT)/commit.txt
 	python3 scripts/eco_cone.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --pin u_queue.u_unit_gate.u_cell/ENA \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
