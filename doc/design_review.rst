@@ -323,3 +323,86 @@ worked on the RTL, the bench, the flow scripts and the reports of that run.
      - ``make readme-picture`` draws the routed layout from the final DEF: cells and macros,
        the M8 and M9 power mesh half transparent, and the clock trunks and H-trees on top.
      - The README's picture, drawn from the layout of the closing run.
+
+Review of the release 1.1 ECO plan
+----------------------------------
+
+The plan for release 1.1 changes the signed-off layout by a functional ECO: the queue's unit
+clock gate opens on an accepted beat instead of ``resid_valid`` alone, and spare cell groups
+are added for later metal-only changes. The plan was reviewed against the requirements and
+the released design by working concrete cases through it. Five cases failed. Each was fixed in
+the plan before the ECO was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A fallback of the plan moved the queue's input register to a first-level gate of its
+       own and left the port term out of the unit gate. The ``capture`` flops that raise
+       ``beat_valid`` sit on the unit clock, so with the queue idle and ``ENABLE`` set no
+       edge reached them, every accepted beat was overwritten and the block vanished
+       without a result or a framing error. The moved register would also have been
+       clocked about 70 ps early against the 47 ps rule for port registers.
+     - Serious
+     - The fallback is gone. The unit gate takes the accept condition
+       (``resid_valid & resid_ready``), so it opens on the accepting edge itself, and the
+       input register stays where it is.
+     - ``test=quarter`` and the new ``test=held`` pass bit-exact on the patched RTL and on
+       both netlists (sign-off ``bench`` and ``gatesim`` of the ECO configuration). The
+       enable path's setup slack at SS is +112.4 ps on the 1.0 layout and +55.2 ps on the
+       ECO layout (run record r10).
+   * - E2
+     - The filled base layout has no free site, and the stage's legalization moves every
+       cell that is not locked, so the frozen placement and a goal of no cell moved or
+       removed would fail by construction.
+     - Serious
+     - Every start cell is locked around legalization, and only the new cells and the
+       spares move into sites freed of filler; the stage stops if any start cell moved.
+       The sign-off command does not count removed or added fill as a change, so fillers
+       need no exception. The seven swept gates of the old enable cone are excepted by
+       name.
+     - The ECO configuration's ``frozen`` check and its goals: ``cells_moved`` 0 and
+       ``cells_removed`` exactly 7 (run record r10).
+   * - E3
+     - About fifty spare scan flops on no chain fail the project's scan coverage check,
+       and the frozen clock tree counts an added flop.
+     - Serious
+     - ``spare_*`` cells are excepted in ``[frozen]`` with their reason, and the project's
+       gated-flop and scan checks exempt them by name and print how many they exempted.
+     - The own checks on the ECO layout pass with the exemption printed (51 spare flops).
+       Their self-tests plant a scan flop with a tied clock: named ``extra_flop`` it fails
+       the gated-flop share and the scan coverage, named ``spare_00_00_sdfh`` it passes
+       with the exemption printed.
+   * - E4
+     - The sign-off function checks would still run the frozen 1.0 testbench and design,
+       so the held-beat case would never run in sign-off, equivalence cannot show that the
+       ports are unchanged, and the 1.0 planted fault rewrites the very line that the
+       patch changes.
+     - Serious
+     - The ECO configuration has its own design description naming the patched RTL and
+       testbench copies, and its own faults written against the patched copy, one of them
+       reverting the accept term. The claim that the ports are unchanged rests on every
+       1.0 run passing on the patched RTL and both netlists.
+     - Sign-off ``bench`` and ``gatesim`` of the ECO configuration (eleven runs, the ten of
+       1.0 and ``test=held``), and its ``faults`` check, in which the reverted term makes
+       the clock-gating bench fail on the held-beat case.
+   * - E5
+     - The old ECO guard judged its own resizes against its own starting point, so it
+       passed whatever the edit did, and an incremental route moves neighbouring wires and
+       clock trunks, which had moved slack by up to 7 ps, enough to lose hold at +9.0 ps or
+       the insertion margin.
+     - Serious
+     - Only the new and changed nets are routed, in a copy in which every other net near
+       them is a fixed shape, and only their wiring goes back into the layout. The stage
+       checks that every other net of 1.0 kept its wiring exactly, and fails when setup or
+       hold is more than 2 ps below 1.0's sign-off figures (+22.8 ps, +9.0 ps), with its
+       timing taken by the same extraction as sign-off's.
+     - The stage's printed figures in run record r10 (115,679 nets held, 20 changed nets
+       routed again). ``make eco-selftest`` takes the hold buffer out of 1.0's worst FF hold
+       path and sees the stage fail on hold.

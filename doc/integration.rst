@@ -7,10 +7,21 @@ its west edge and returns results on its east edge. Its behaviour at the ports i
 the TXS interface specification, and its internal design in the TXS design plan. These notes
 cover what the chip needs to place, connect and time it.
 
+These notes describe release 1.1. It is release 1.0 changed by a functional ECO on its routed
+layout: the queue's unit clock gate now opens only on a beat that is accepted, so a residual
+source that holds ``resid_valid`` while ``resid_ready`` is low no longer keeps the queue's
+clocks running, and spare cell groups have been added for later metal-only changes. Every
+port, pin, the outline, the placement of every 1.0 cell, the clock tree and the wiring of every
+net that the change did not touch are those of release 1.0. The port behaviour is unchanged
+apart from the clock gating, which the patched interface specification of release 1.1 states
+in its section Clock gating at idle.
+
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``.
+``make handoff`` builds every view from the routed database into ``build/handoff/``, and
+``make signoff`` builds those of release 1.1 from the ECO layout, with the spare-cell list
+added.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +58,10 @@ Views
        resolved from the routed block. The port budgets name as reference pin the clock pin
        of a register at the mean clock arrival of its clock, so the files need none of the
        project's scripts.
+   * - Spare cells
+     - ``txs_spare_cells.txt``
+     - Release 1.1 only: the name, cell and lower left corner (um) of every spare cell, see
+       Spare cells.
    * - Manifest
      - ``MANIFEST.txt``
      - Size and SHA-256 of every view, the commit it was made at (marked ``-dirty`` when the
@@ -233,6 +248,12 @@ closing run.
      - 0.90 mW
      - 1.64 mW
 
+In release 1.1 the three figures are unchanged to within 0.01 mW (run record r10). With a
+beat held on the residual port while ``resid_ready`` is low and the block has drained
+(``test=held``), the standard cells take 0.48 mW and the block 1.38 mW in all. Release 1.0
+took 0.87 mW and 7.5 mW in the same case, since the queue's clock and its two SRAMs kept
+running (run record r10, reason run).
+
 The specification limits standard-cell power at idle to 15% of full load and at one-in-four
 load to 40%; the block takes 0.8% and 23.6%. The macros' figures come from the kit's typical
 views, whose clock energy and leakage are placeholders, so they are estimates. They are also
@@ -250,6 +271,26 @@ with a 10% derate, so every figure that involves a macro path, the macro clock p
 of the insertion delay and the macros' power are estimates. The GDS holds the macros as
 empty cells, which the chip's merge must fill from the kit.
 
+Spare cells
+-----------
+
+Release 1.1 has 51 spare groups for metal-only changes, one in every tile of 25.8 um by
+23.9 um of the core but three tiles that the queue SRAMs cover. Each group holds twelve RVT
+cells: ``INVx1``, ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``BUFx2``, the scan flop ``SDFHx1``, the clock gate ``ICGx1`` and the group's own ``TIEHIx1``
+and ``TIELOx1``. The inputs of the NAND and AOI cells are tied high and all others low, the
+flop's and the clock gate's clock, scan enable and scan input among them, and every output is
+open. The cells are fixed, named ``spare_CC_RR_KIND`` after their tile's column and row, and
+are on no clock tree or scan chain. ``txs_spare_cells.txt`` lists them.
+
+A metal-only change removes the tie wiring from the inputs that it uses and wires them and the
+output to the logic on M2 to M7, reaching the cells' pins on M1. The base layers stay as they
+are, so only metal and via masks are made again. A spare flop used in
+such a change has no place on the clock tree: its clock must be taken from a nearby leaf net
+of the tree, and its skew and hold checked at FF, and it is on no scan chain. The groups sit
+in sites that were filled with filler and decap cells, so each group took about 6 um of a row
+from the decap.
+
 Known weaknesses
 ----------------
 
@@ -259,9 +300,9 @@ Known weaknesses
   edge, as the Liberty models are timed, it is 4.9 ps at the residual port and 0.3 ps at the
   scan inputs, so a chip that drives these ports with sharper edges than a
   ``BUFx4_ASAP7_75t_L`` through a short wire must check their hold with the FF model.
-- The queue's clock gate opens whenever ``resid_valid`` is high, also while ``resid_ready``
-  is low. A residual source that holds ``resid_valid`` high while the block is disabled or
-  full keeps the queue's clock running, so idle power is met only with ``resid_valid`` low.
+- The ECO cone that gates the queue's unit clock sits across about 40 um near the queue's
+  registers, in sites that filler left free, so the enable path into the unit gate keeps
+  +55.2 ps of setup slack at SS against +112.4 ps in release 1.0.
 - The power figures propagate the activity of registers and gates through the logic without
   glitches, so the full-load figure is an estimate; the ratios are what the specification
   limits.
