@@ -110,6 +110,36 @@ figure = "cells_removed"
 min = 7
 max = 7
 
+# the six gates of the new enable cone and 612 spare cells, and no other cell
+[[goal]]
+figure = "cells_added"
+min = 618
+max = 618
+
+# Only the nets that the ECO stage lists are routed again: the 20 changed nets of 1.0, the 107
+# new nets and the six nets removed with the swept gates.
+[[goal]]
+figure = "nets_rerouted"
+max = 133
+
+# Release 1.1 gives back no margin: setup and hold slack, clock latency and skew within 2 ps of
+# release 1.0's sign-off figures (run r9: +22.8 ps, +9.0 ps, 311.1 ps, 41.5 ps).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0208
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0070
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.3131
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0435
+
 # Clock-gate enables held high change no port, so the bench can't see them; the clock-gating
 # testbench must pass on the patched copy and fail with each of these planted in it. The queue's
 # fault is written against the enable as the ECO leaves it.
