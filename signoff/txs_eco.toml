@@ -126,19 +126,19 @@ max = 133
 # release 1.0's sign-off figures (run r9: +22.8 ps, +9.0 ps, 311.1 ps, 41.5 ps).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0208
+min = 0.02077
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0070
+min = 0.00701
 
 [[goal]]
 figure = "clock_latency_ns"
-max = 0.3131
+max = 0.31306
 
 [[goal]]
 figure = "clock_skew_ns"
-max = 0.0435
+max = 0.04348
 
 # Clock-gate enables held high change no port, so the bench can't see them; the clock-gating
 # testbench must pass on the patched copy and fail with each of these planted in it. The queue's
