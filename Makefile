@@ -87,7 +87,18 @@ ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HAN
   HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
   HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
   HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.0 eco-checks eco-checks-selftest eco-handoff
+eco-checks:
+	$(MAKE) -j1 checks $(ECO_CHECKS_VARS)
+
+eco-checks-selftest:
+	$(MAKE) -j1 checks-selftest $(ECO_CHECKS_VARS)
+
+eco-handoff:
+	$(MAKE) -j1 handoff $(ECO_HANDOFF_VARS)
+	$(MAKE) -j1 handoff-check $(ECO_HANDOFF_VARS)
+	$(MAKE) -j1 handoff-check-selftest $(ECO_HANDOFF_VARS)
+
 signoff:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-sources
@@ -95,8 +106,8 @@ signoff:
 	failed=""; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_eco -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) -j1 eco-selftest || failed="$$failed eco-selftest"; \
-	$(MAKE) -j1 checks $(ECO_CHECKS_VARS) || failed="$$failed checks"; \
-	$(MAKE) -j1 checks-selftest $(ECO_CHECKS_VARS) || failed="$$failed checks-selftest"; \
+	$(MAKE) -j1 eco-checks || failed="$$failed checks"; \
+	$(MAKE) -j1 eco-checks-selftest || failed="$$failed checks-selftest"; \
 	$(MAKE) -j1 eco-power || failed="$$failed eco-power"; \
 	$(MAKE) -j1 power-selftest-layout $(ECO_POWER_VARS) || failed="$$failed power-selftest-layout"; \
 	$(MAKE) -j1 eco-reason || failed="$$failed eco-reason"; \
