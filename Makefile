@@ -105,10 +105,10 @@ signoff:
 	$(MAKE) -j1 eco
 	failed=""; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_eco -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
-	$(MAKE) -j1 eco-selftest || failed="$$failed eco-selftest"; \
 	$(MAKE) -j1 eco-checks || failed="$$failed checks"; \
 	$(MAKE) -j1 eco-checks-selftest || failed="$$failed checks-selftest"; \
 	$(MAKE) -j1 eco-power || failed="$$failed eco-power"; \
+	$(MAKE) -j1 eco-selftest || failed="$$failed eco-selftest"; \
 	$(MAKE) -j1 power-selftest-layout $(ECO_POWER_VARS) || failed="$$failed power-selftest-layout"; \
 	$(MAKE) -j1 eco-reason || failed="$$failed eco-reason"; \
 	$(MAKE) -j1 handoff $(ECO_HANDOFF_VARS) || failed="$$failed handoff"; \

@@ -26,9 +26,12 @@ def logic_cell(master):
 
 # edits of a copy
 def bypass_gates(text):
-    """Every clock gate of a netlist becomes a buffer from its CLK to its GCLK net."""
+    """Every clock gate of a netlist becomes a buffer from its CLK to its GCLK net; a spare gate,
+    whose output is open, stays as it is."""
     def buffer(match):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        if not pins.get("GCLK", "").strip():
+            return match.group(0)
         return f"BUFx2_ASAP7_75t_R {match.group(2)} (.A({pins['CLK']}), .Y({pins['GCLK']}));"
     text, count = re.subn(r"\b(ICG\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", buffer, text, flags=re.S)
     if not count:
@@ -77,6 +80,18 @@ def tied_flops(text, name, percent):
     text = re.sub(r"^(\s*)wire ", lambda match: f"{match.group(1)}wire {low};\n{match.group(0)}", text, count=1,
                   flags=re.M)
     return re.sub(r"^(\s*)endmodule", lambda match: cells + match.group(0), text, count=1, flags=re.M)
+
+
+def spare_flops(path, edit):
+    """Spare flops of a netlist, and those that a tied-flops edit with a spare_ name adds to it."""
+    with open(path) as handle:
+        text = handle.read()
+    count = len(re.findall(r"\b(?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\\?spare_\S*\s*\(", text))
+    words = edit.split()
+    if words[0] == "tied-flops" and words[1].startswith("spare_"):
+        flops = len(re.findall(r"\b(?:DFF|SDF)\w+_ASAP7_75t_\w+\s+\S+\s*\(", text))
+        count += math.ceil(float(words[2]) / 100.0 * flops)
+    return count
 
 
 def make_slvt(text, percent):
@@ -230,6 +245,9 @@ def main():
     passed = True
     for index, (check, name, edit, expected) in enumerate(faults):
         outcome, _, line = expected.partition(" ")
+        # {spares}: the spare flops that the netlist holds, with those that a tied-flops edit adds
+        if "{spares}" in line:
+            line = line.replace("{spares}", str(spare_flops(arguments.netlist, edit)))
         try:
             arguments_list, environment = command(check, edit, index, arguments)
             result = subprocess.run(arguments_list, env=environment, capture_output=True, text=True, timeout=900)

@@ -102,15 +102,40 @@ eco-layout:
 	cp $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt
 
 # The worst hold path of 1.0 at FF runs through hold14286; without it hold falls far below the
-# bar, and the stage must say so and fail.
+# bar, and the stage must say so and fail. The stage's other checks get written bad inputs: the
+# ECO's SPEF as the rebuilt 1.0 one, no net listed as changed, and an idle power log with its
+# standard cells 2.7% over release 1.0's. It runs after make eco-power.
 ECO_SELFTEST_BUFFER = hold14286
 eco-selftest:
 	@$(MAKE) --no-print-directory eco-layout ECO_LAYOUT=$(ECO_DIR)/selftest ECO_PLANT_BYPASS=$(ECO_SELFTEST_BUFFER) \
 	  > $(ECO_DIR)/selftest.log 2>&1; status=$$?; \
 	grep -E "^ECO: planted|^ECO: ECO layout|^ECO STAGE" $(ECO_DIR)/selftest.log; \
+	failed=0; \
 	if [ $$status -ne 0 ] && grep -q "^ECO STAGE FAIL: hold FF" $(ECO_DIR)/selftest.log; then \
-	  echo "SELFTEST PASS: the stage fails on a planted edit that costs hold"; \
-	else echo "SELFTEST FAIL: the stage did not fail on hold with $(ECO_SELFTEST_BUFFER) taken out"; exit 1; fi
+	  echo "PASS planted hold buffer taken out: the stage fails on hold"; \
+	else echo "FAIL planted hold buffer taken out: the stage did not fail on hold"; failed=1; fi; \
+	python3 scripts/eco_base_check.py --record runs/r9_release.rst --netlist $(ECO_BASE_RESULTS)/6_final.v \
+	  --lef $(ECO_START)/txs.lef --spef $(ECO_LAYOUT)/txs_eco.spef > $(ECO_DIR)/selftest_base.log 2>&1; code=$$?; \
+	if [ $$code -eq 1 ] && grep -q "^ECO BASE FAIL" $(ECO_DIR)/selftest_base.log; then \
+	  echo "PASS the ECO's SPEF given as the rebuilt 1.0 SPEF: the rebuild check fails"; \
+	else echo "FAIL the ECO's SPEF given as the rebuilt 1.0 SPEF: the rebuild check exits $$code"; failed=1; fi; \
+	: > $(ECO_DIR)/selftest_no_nets.txt; \
+	python3 scripts/eco_judge.py --timing $(ECO_LAYOUT)/timing_*.log --setup-ps $(ECO_SIGNOFF_SETUP_PS) \
+	  --hold-ps $(ECO_SIGNOFF_HOLD_PS) --loss-ps $(ECO_SLACK_LOSS_PS) --start-def $(ECO_START)/txs_final.def \
+	  --eco-def $(ECO_LAYOUT)/txs_eco.def --changed $(ECO_DIR)/selftest_no_nets.txt --swept $(ECO_LAYOUT)/swept_cells.txt \
+	  > $(ECO_DIR)/selftest_judge.log 2>&1; code=$$?; \
+	if [ $$code -eq 1 ] && grep -q "^ECO STAGE FAIL: .* nets of 1.0 that the stage did not change" $(ECO_DIR)/selftest_judge.log; then \
+	  echo "PASS no net listed as changed: the verdict finds the rerouted nets"; \
+	else echo "FAIL no net listed as changed: the verdict exits $$code"; failed=1; fi; \
+	sed 's/^POWER run idle standard_cell_mw .*/POWER run idle standard_cell_mw 0.7600/' $(ECO_POWER)/idle.power \
+	  > $(ECO_DIR)/selftest_idle.power; \
+	python3 scripts/eco_power_check.py --record runs/r9_release.rst --full $(ECO_POWER)/full.power \
+	  --quarter $(ECO_POWER)/quarter.power --idle $(ECO_DIR)/selftest_idle.power --held $(ECO_POWER)/held.power \
+	  > $(ECO_DIR)/selftest_power.log 2>&1; code=$$?; \
+	if [ $$code -eq 1 ] && grep -q "^ECO POWER FAIL: idle standard_cell_mw" $(ECO_DIR)/selftest_power.log; then \
+	  echo "PASS idle standard cells at 0.76 mW, 2.7% over release 1.0: the power comparison fails"; \
+	else echo "FAIL idle standard cells at 0.76 mW: the power comparison exits $$code"; failed=1; fi; \
+	if [ $$failed -eq 0 ]; then echo "SELFTEST PASS"; else echo "SELFTEST FAIL"; exit 1; fi
 
 # Power of the ECO layout at TT from the patched RTL's bench activity, with the held-beat run
 # beside the three of release 1.0, against run record r9 and the specification's ratios.
