@@ -620,3 +620,42 @@ repair buffers.
      - 63,000 to 77,000
      - 90,947
      - 13,603
+
+Release 1.1
+-----------
+
+Release 1.1 changes the signed-off 1.0 layout by a functional ECO on its routed database,
+so that the tree, placement, pins, grid and wiring that 1.0 closed stay as they were.
+
+The change closes a gap in the clock gating. The queue's unit gate opened on ``resid_valid``
+alone, also while ``resid_ready`` was low, so a residual source that offered the next block
+while the unit was disabled or full kept the queue's unit clock running, and with it the two
+queue SRAMs, although no beat was taken (7.5 mW against 1.6 mW at idle in run r10). The gate
+now opens on the accept condition, ``resid_valid & resid_ready``. The ``capture`` flops that
+raise ``beat_valid`` sit on the unit clock, so the gate has to open on the accepting edge
+itself, and the input register stays where it is. No register, port or result changes. The
+RTL, bench and specification changes are a patch in ``eco/`` that make applies to copies, since
+the 1.0 sources must still rebuild the 1.0 database.
+
+The ECO stage rebuilds the 1.0 layout and stops unless its netlist, LEF and SPEF equal release
+1.0's. It synthesizes the patched RTL as 1.0 was synthesized and takes from it the enable cone
+of the queue's unit gate: the cone is walked back from the gate's enable pin, and every net
+whose structure, or whose port, the 1.0 netlist already has ends the walk. That leaves six new
+gates, and seven gates of the old cone lose their last load and are swept. The new gates and
+the spare groups go into sites freed of filler, with every 1.0 cell locked. Only the changed
+nets are routed, in a copy of the layout in which every other net near them is a fixed shape,
+and their wiring is spliced back. A place whose pin the router cannot reach past the held
+wires is closed and the cell placed again. The stage times both layouts in both modes with the
+sign-off command's extraction, and fails when setup or hold comes out more than 2 ps below
+1.0's sign-off figures, +22.8 ps and +9.0 ps.
+
+The spare groups serve later metal-only changes: one in every tile of about 25 um by 25 um,
+each of two inverters, a NAND2, a NOR2, an AOI22, an OAI22, an XOR2, a buffer, a scan flop, a
+clock gate and its own tie-high and tie-low cells, 612 cells in 51 groups, under 1% of the
+block. A scan flop or clock gate must not sit under a held M2 wire, since both cells have M2
+shapes of their own, so legalization closes such places before the route.
+
+The targets of release 1.1 are those of 1.0 with no margin given back: setup and hold within
+2 ps of 1.0's sign-off figures, clock insertion and skew within 2 ps, the three power figures
+within 1% or lower, no queue gated clock edge with a beat held after the unit has drained,
+and standard-cell power within the idle bound in that case.
