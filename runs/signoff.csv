@@ -16,3 +16,20 @@ txs,setup_slack_ns,0.022765
 txs,synth_cells,95806
 txs,timed_endpoints,57256
 txs,wire_length_um,515442
+txs-eco,bench_block_interval_cycles,320
+txs-eco,bench_load_end_ns,4365
+txs-eco,bench_load_start_ns,630
+txs-eco,bench_result_latency_cycles,408
+txs-eco,cell_area_um2,15206.2
+txs-eco,core_area_um2,33337.7
+txs-eco,die_area_um2,34979.5
+txs-eco,excepted_endpoints,8
+txs-eco,exceptions,3
+txs-eco,hold_slack_ns,0.008874
+txs-eco,max_delays_ns,0.943
+txs-eco,period_ns,0.943
+txs-eco,power_mw,70.7068
+txs-eco,setup_slack_ns,0.022613
+txs-eco,synth_cells,95982
+txs-eco,timed_endpoints,57256
+txs-eco,wire_length_um,516275
