@@ -71,6 +71,40 @@ proc logic_net {names} {
   return $net
 }
 
+# An output port's logic net gets the new load behind a buffer placed at its driver, so that the
+# port's own path keeps its timing and the hand-off views stay as they were.
+set isolation_cells {}
+proc isolated_net {net} {
+  set driver [driver_iterm $net]
+  set feeds_port 0
+  foreach iterm [signal_iterms $net] {
+    set cell [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$cell getMaster] getName]]} {
+      set output [[$cell findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+        set feeds_port 1
+      }
+    }
+  }
+  if {!$feeds_port || $driver eq ""} {
+    return $net
+  }
+  set name eco_isolate_[string map {/ _ [ _ ] _ . _} [$net getName]]
+  set buffer [$::block findInst $name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $::block [master BUFx2_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect [odb::dbNet_create $::block ${name}_net]
+    $buffer setLocation {*}[pin_center $driver]
+    $buffer setPlacementStatus PLACED
+    lappend ::isolation_cells $buffer
+    dict set ::changed_nets [$net getName] 1
+    dict set ::changed_nets ${name}_net 1
+    puts "ECO: $name isolates port net [$net getName] from the new loads"
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
 # start cells and their places, for the check that none moved
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -99,7 +133,7 @@ foreach cell $eco_cells {
   foreach connection $connections {
     lassign $connection pin kind net_name
     switch $kind {
-      old { set net [logic_net $net_name] }
+      old { set net [isolated_net [logic_net $net_name]] }
       root { set net $root_net }
       new {
         set net [$block findNet $net_name]
@@ -343,6 +377,9 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 puts "ECO: [llength $spare_cells] spare cells in $spare_groups groups, tiles of [expr {$tile_w / double($dbu)}] x [expr {$tile_h / double($dbu)}] um"
+
+# The isolation buffers start at their drivers and are legalized with the cone's cells.
+set new_cells [concat $new_cells $isolation_cells]
 
 # Fillers make room, every start cell is locked, and only the new cells are legalized.
 set fillers 0

@@ -110,17 +110,18 @@ figure = "cells_removed"
 min = 7
 max = 7
 
-# the six gates of the new enable cone and 612 spare cells, and no other cell
+# the six gates of the new enable cone, the buffer that isolates resid_ready's logic from them,
+# and 612 spare cells, and no other cell
 [[goal]]
 figure = "cells_added"
-min = 618
-max = 618
+min = 619
+max = 619
 
-# Only the nets that the ECO stage lists are routed again: the 20 changed nets of 1.0, the 107
+# Only the nets that the ECO stage lists are routed again: the 20 changed nets of 1.0, the 108
 # new nets and the six nets removed with the swept gates.
 [[goal]]
 figure = "nets_rerouted"
-max = 133
+max = 134
 
 # Release 1.1 gives back no margin: setup and hold slack, clock latency and skew within 2 ps of
 # release 1.0's sign-off figures (run r9: +22.8 ps, +9.0 ps, 311.1 ps, 41.5 ps).
