@@ -71,22 +71,13 @@ proc logic_net {names} {
   return $net
 }
 
-# An output port's logic net gets the new load behind a buffer placed at its driver, so that the
-# port's own path keeps its timing and the hand-off views stay as they were.
+# A kept net takes its new load behind a buffer placed at the net's driver, so that the net's
+# own paths, among them the logic of resid_ready up to its pin, keep their timing. A net that
+# comes straight from an input port's buffer is taken as it is.
 set isolation_cells {}
 proc isolated_net {net} {
   set driver [driver_iterm $net]
-  set feeds_port 0
-  foreach iterm [signal_iterms $net] {
-    set cell [$iterm getInst]
-    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$cell getMaster] getName]]} {
-      set output [[$cell findITerm Y] getNet]
-      if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
-        set feeds_port 1
-      }
-    }
-  }
-  if {!$feeds_port || $driver eq ""} {
+  if {$driver eq "" || [string match input* [[$driver getInst] getName]]} {
     return $net
   }
   set name eco_isolate_[string map {/ _ [ _ ] _ . _} [$net getName]]
@@ -100,7 +91,7 @@ proc isolated_net {net} {
     lappend ::isolation_cells $buffer
     dict set ::changed_nets [$net getName] 1
     dict set ::changed_nets ${name}_net 1
-    puts "ECO: $name isolates port net [$net getName] from the new loads"
+    puts "ECO: $name isolates net [$net getName] from the new loads"
   }
   return [[$buffer findITerm Y] getNet]
 }

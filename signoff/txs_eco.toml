@@ -110,18 +110,18 @@ figure = "cells_removed"
 min = 7
 max = 7
 
-# the six gates of the new enable cone, the buffer that isolates resid_ready's logic from them,
-# and 612 spare cells, and no other cell
+# the six gates of the new enable cone, the 13 buffers that isolate the kept nets from their new
+# loads, and 612 spare cells, and no other cell
 [[goal]]
 figure = "cells_added"
-min = 619
-max = 619
+min = 631
+max = 631
 
-# Only the nets that the ECO stage lists are routed again: the 20 changed nets of 1.0, the 108
+# Only the nets that the ECO stage lists are routed again: the 20 changed nets of 1.0, the 120
 # new nets and the six nets removed with the swept gates.
 [[goal]]
 figure = "nets_rerouted"
-max = 134
+max = 146
 
 # Release 1.1 gives back no margin: setup and hold slack, clock latency and skew within 2 ps of
 # release 1.0's sign-off figures (run r9: +22.8 ps, +9.0 ps, 311.1 ps, 41.5 ps).
