@@ -355,7 +355,7 @@ the plan before the ECO was written.
        input register stays where it is.
      - ``test=quarter`` and the new ``test=held`` pass bit-exact on the patched RTL and on
        both netlists (sign-off ``bench`` and ``gatesim`` of the ECO configuration). The
-       enable path's setup slack at SS is +112.4 ps on the 1.0 layout and +55.2 ps on the
+       enable path's setup slack at SS is +112.4 ps on the 1.0 layout and +54.4 ps on the
        ECO layout (run record r10).
    * - E2
      - The filled base layout has no free site, and the stage's legalization moves every

@@ -302,7 +302,7 @@ Known weaknesses
   ``BUFx4_ASAP7_75t_L`` through a short wire must check their hold with the FF model.
 - The ECO cone that gates the queue's unit clock sits across about 40 um near the queue's
   registers, in sites that filler left free, so the enable path into the unit gate keeps
-  +55.2 ps of setup slack at SS against +112.4 ps in release 1.0.
+  +54.4 ps of setup slack at SS against +112.4 ps in release 1.0.
 - The power figures propagate the activity of registers and gates through the logic without
   glitches, so the full-load figure is an estimate; the ratios are what the specification
   limits.

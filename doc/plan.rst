@@ -641,7 +641,10 @@ The ECO stage rebuilds the 1.0 layout and stops unless its netlist, LEF and SPEF
 1.0's. It synthesizes the patched RTL as 1.0 was synthesized and takes from it the enable cone
 of the queue's unit gate: the cone is walked back from the gate's enable pin, and every net
 whose structure, or whose port, the 1.0 netlist already has ends the walk. That leaves six new
-gates, and seven gates of the old cone lose their last load and are swept. The new gates and
+gates, and seven gates of the old cone lose their last load and are swept. The new gates read
+thirteen nets of 1.0, several of them in the logic of ``resid_ready``, so each of those nets
+feeds the new branch through a buffer placed at its driver, and its own paths keep their
+timing (without them the port's setup slack at SS fell by 16.6 ps). The new gates and
 the spare groups go into sites freed of filler, with every 1.0 cell locked. Only the changed
 nets are routed, in a copy of the layout in which every other net near them is a fixed shape,
 and their wiring is spliced back. A place whose pin the router cannot reach past the held

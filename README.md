@@ -9,22 +9,30 @@ distortion plus lambda times rate is returned on a 96-bit result port with the k
 leaf. It is built as one flat ASAP7 macro at 943 ps with two SRAMs and five register files, and
 most of its clock is gated off when it is idle.
 
-![Routed layout](doc/txs_final.png)
+![ECO layout of release 1.1](doc/txs_eco.png)
 
-The routed layout that is handed off: the queue SRAMs in the northwest, the transpose register
-files at the centre and the node-cost file in the northeast, standard cells in grey, the M8 and
-M9 power mesh half transparent, and the clock trunks and H-trees of `clk` and `axi_clk` in
-yellow, entering at the southwest corner. Residual pins are on the west edge, result pins on the
-east and AXI4-Lite and scan on the south. `make readme-picture` draws it from the routed DEF.
+The routed layout of release 1.1: the queue SRAMs in the northwest, the transpose register files
+at the centre and the node-cost file in the northeast, standard cells in grey, the M8 and M9
+power mesh half transparent, the clock trunks and H-trees of `clk` and `axi_clk` in yellow,
+entering at the southwest corner, and the 51 spare groups of the ECO in magenta. Residual pins
+are on the west edge, result pins on the east and AXI4-Lite and scan on the south.
+`make readme-picture-eco` draws it from the ECO layout's DEF.
 
-**Release 1.0, SIGNOFF PASS.** Release 1.0 is commit 14dc256. `make signoff` from a fresh
-clone of that commit (run r9) rebuilt the layout of runs r7 and r8 exactly, the sign-off command
-passed every check with the release bars in both modes and at every corner, and the project's
-own checks, their self-tests, the power ratios and the read-back of the hand-off views all
-passed. The commits after 14dc256 change only documents and run records. `make handoff` writes
-the views from the routed database into `build/handoff/` with a manifest of their sizes,
-checksums and the commit they came from; the run record r9 lists them, and the integration
-notes tell the chip team how to use them.
+**Release 1.1, SIGNOFF PASS.** Release 1.1 is commit RELEASE_COMMIT, release 1.0 changed by a
+functional ECO on its routed layout: the queue's unit clock gate opens only on an accepted beat
+(`resid_valid & resid_ready`), so a source that holds a beat while the queue cannot take it no
+longer keeps the queue's clocks running, and 51 groups of spare cells are in place for later
+metal-only changes. `make signoff` from a fresh clone of that commit (run r10) rebuilt the 1.0
+layout, checked its netlist, LEF and SPEF against release 1.0's checksums, ran the ECO stage on
+it, and the sign-off command passed every check of the ECO configuration (`signoff/txs_eco.toml`)
+with the release bars; the project's own checks, their self-tests, the power comparison with
+release 1.0 and the read-back of the 1.1 hand-off views all passed. Every port, pin, the outline,
+the placement of every 1.0 cell, the clock tree and the wiring of all but the 20 nets that the
+change touched are those of release 1.0.
+
+**Release 1.0** is commit 14dc256 (tag v1.0), signed off by `make signoff` from a fresh clone in
+run r9. Its RTL, testbench and flow scripts are unchanged in this repository, so `make final`
+rebuilds its layout exactly; `make signoff-1.0` repeats its sign-off.
 
 ## RTL freeze
 
@@ -35,30 +43,32 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 
 ## Targets and results
 
-Figures come from run r9 (`make signoff` from a fresh clone of commit 14dc256, release 1.0,
-the layout of runs r7 and r8); the run records are in `runs/`.
+Figures come from run r10 (`make signoff` from a fresh clone of commit RELEASE_COMMIT, release
+1.1); the column for release 1.0 is run r9. The run records are in `runs/`.
 
-| Target | Specification | Measured | From |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 28 ps | worst setup slack +22.8 ps over both modes and all corners | sign-off `slack` |
-| Hold at FF | uncertainty 8 ps | worst hold slack +9.0 ps | sign-off `slack` |
-| AXI4-Lite clock | 1886 ps, synchronous with clk | met in the same run | sign-off `slack` |
-| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | sign-off `corners` |
-| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps | met; port registers within 17 ps of the mean arrival | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 350 ps | 311 ps mean (sign-off); at SS the latest register at 331.2 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 335.8 ps (estimate), clock means 0.3 ps apart | sign-off goal `clock_latency_ns`, `make clock-tree` |
-| Clock skew | at most 80 ps | 41.5 ps (sign-off); 48.0 ps over every register and macro clock pin of clk at SS | sign-off goal `clock_skew_ns`, `make clock-tree` |
-| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495) | `make gated-flops` |
-| Idle and quarter-load power | at most 15% and 40% of full load | standard cells at TT: idle 0.74 mW (0.8%), quarter 20.6 mW (23.6%) of 87.3 mW; with the macros (estimates) 1.64, 29.4 and 120.1 mW | `make power` |
-| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | all 551 enables within bound after 14 drain points and both resets; no gated clock edge in 3,000 idle cycles | `make gating` |
-| SLVT cells | at most 28% | 0% (RVT and LVT only) | `make vt-share` |
-| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
-| Block interval | at most 384 cycles | 320 cycles | bench, `test=workload` |
-| Result latency | at most 512 cycles | 408 cycles | bench, every run |
-| Results | bit-exact against the model | all ten runs pass on the RTL and both netlists | sign-off `bench`, `gatesim` |
-| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | `make scan-shift`, `make check-floorplan` |
-| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2 | die 236.412 x 147.960 um (1.598:1, 34,979.5 um2), 53.9% starting, 52.0% cell utilization after routing | sign-off goal `die_area_um2`, `make utilization`, `make check-floorplan` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | written and read back: every port within 5 ps of the routed block or explained, LEF as the layout | `make handoff`, `make handoff-check` |
-| Size | the specification's estimate of 50,000 placed cells, corrected in the plan to about 96,000 after synthesis and 107,000 placed | 95,530 after synthesis (buffers and ties aside), 106,643 placed | sign-off `size` and its placed-cell figure |
+| Target | Specification | Release 1.1 (r10) | Release 1.0 (r9) | From |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +22.6 ps over both modes and all corners | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
+| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
+| AXI4-Lite clock | 1886 ps, synchronous with clk | met in the same run | met | sign-off `slack` |
+| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | sign-off `corners` |
+| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps | met; port registers within 17 ps of the mean arrival | the same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 311.2 ps mean (sign-off); at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
+| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 41.5 ps (sign-off); 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
+| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
+| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0 | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make eco-power`, `make power` |
+| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make eco-gating`, `make eco-power`, `make eco-reason` |
+| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | 14 drain points | `make eco-gating`, `make gating` |
+| SLVT cells | at most 28% | 0% (RVT and LVT only) | 0% | `make vt-share` |
+| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
+| Block interval | at most 384 cycles | 320 cycles | 320 cycles | bench, `test=workload` |
+| Result latency | at most 512 cycles | 408 cycles | 408 cycles | bench, every run |
+| Results | bit-exact against the model | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists | ten runs | sign-off `bench`, `gatesim` |
+| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
+| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2 | die 236.412 x 147.960 um (34,979.5 um2), 52.3% cell utilization with the spares | 52.0% | sign-off goal `die_area_um2`, `make utilization` |
+| ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 with the spare list | written and read back: every port within 5 ps of the routed block or explained, LEF as the layout | the same, without the spare list | `make eco-handoff` |
+| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 107,254 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
 
 The core is 33,338 um2 and the die 34,980 um2. The design is about twice the specification's
 estimate, because the two transforms each take a beat of any size and kernel every cycle; the
@@ -67,27 +77,30 @@ cells and flops. This is a corrected estimate, not a miss.
 
 ## What is closed and what is open
 
-Closed: the specification and reference model, the RTL of every unit (frozen), the testbench
-(ten runs, bit-exact, mutants caught beyond the bars, coverage above the bars), the clock-gating
-bench with its per-unit bounds, the constraints of both modes, the floorplan, power grid,
-placement, the eight scan chains and their shift simulation, the clock trunks, H-trees and
-tree, routing with its repair and its ECO stage with a hold and setup guard, the hand-off
-views with their read-back, the integration notes, and the four cases of the review of the
-signed-off block (design review, section Review of the signed-off block).
+Closed: release 1.0 as signed off in run r9, and release 1.1: the patch of the RTL, testbench
+and interface specification in `eco/`, the ECO stage with its rebuild check, cone, spare groups,
+held routing and verdict, the ECO's sign-off configuration with its own design description,
+faults, frozen table and goals, the own checks and hand-off on the ECO layout, and the five
+cases of the review of the release 1.1 ECO plan (design review, section Review of the release
+1.1 ECO plan).
 
 Open: nothing. No item is pending, so `signoff/pending` does not exist at this commit.
 
 Weaknesses found along the way and left as they are:
 
-- the mutation check of the sign-off command leaves five survivors. Two hold a clock-gate
-  enable high (the queue's unit gate and one quantizer lane's stage gate); they change no port,
-  and the command's bench may only use the ports, so the project's clock-gating bench catches
-  them instead, which the command's `faults` check confirms. The other three change no output:
+- the mutation check of the ECO configuration leaves five survivors. One holds a quantizer
+  lane's stage gate enable high; it changes no port, and the command's bench may only use the
+  ports, so the project's clock-gating bench catches it instead, which the command's `faults`
+  check confirms. One drops the `meta_strobe` term from the queue's unit enable, which changes
+  nothing: in the cycle after a final beat is framed, the write of that beat or the beat
+  waiting in the buffer already holds the gate open. The other three change no output either:
   a comparison bit that cannot alter its result, a reset of a pipeline state that a reset of
   the specified length makes redundant, and a sum bit below the bits that the cost uses;
-- the queue's clock gate opens whenever `resid_valid` is high, also while `resid_ready` is
-  low, so a residual source that holds `resid_valid` while the block is disabled or full keeps
-  the queue's clock running;
+- the ECO cone lies across about 40 um near the queue's registers, in sites that filler left
+  free, so the enable path into the queue's unit gate has +54.4 ps of setup slack at SS
+  against +112.4 ps in release 1.0; it is not the worst path;
+- the spare flops are on no clock tree or scan chain, so a metal-only change that uses one
+  must take its clock from a nearby leaf net and check its skew and hold;
 - the power figures propagate activity through the logic from register and gate activity,
   without glitches, and the nets from the memories' read data carry none, so the full-load
   figure is an estimate (the ratios are what is judged). The macros' power comes from the
@@ -95,18 +108,13 @@ Weaknesses found along the way and left as they are:
   assumes for them;
 - the macros have only typical timing views, so every macro path and the macro clock pins'
   share of the insertion figures are estimates, with a 10% derate on the macro paths;
-- clock insertion at SS has little margin: 331.2 ps at the latest register and 335.8 ps at
+- clock insertion at SS has little margin: 330.3 ps at the latest register and 334.9 ps at
   the latest macro clock pin against 350 ps, measured without the 5% OCV derate;
-- the hold margin is 9.0 ps at FF with the specification's port driver, and with an ideal
-  input edge, as the Liberty models are timed, 4.9 ps at the residual port and 0.3 ps at the
-  scan inputs;
-- the ECO stage after detailed routing undoes a resize that spoils hold or setup but inserts
-  no hold buffer, and its own extraction reads hold about 0.5 ps more hopeful than the
-  sign-off command's;
-- the read-back of the hand-off views finds nine ports whose Liberty slack differs from the
-  routed block's by more than 5 ps, all on the pessimistic side and explained in the
-  integration notes, and it does not compare the reset inputs, whose bound has no Liberty
-  form;
+- the hold margin is 8.9 ps at FF with the specification's port driver, and less with an
+  ideal input edge, as the Liberty models are timed, at the residual port and the scan inputs;
+- the read-back of the hand-off views finds ports whose Liberty slack differs from the routed
+  block's by more than 5 ps, all on the pessimistic side and explained in the integration
+  notes, and it does not compare the reset inputs, whose bound has no Liberty form;
 - the scan shift simulation sees each chain's length, continuity, inversion, clocking and
   scan enable, not the order of flops inside a chain, and runs without delays (shift timing is
   the sign-off command's shift mode).
