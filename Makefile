@@ -52,6 +52,9 @@ readme-picture:
 	mkdir -p $(PICTURE_DIR)
 	FLOW_DEF=$(PICTURE_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture_final.tcl > $(PICTURE_DIR)/picture.log 2>&1
+	# The viewer has once drawn the cells' picture empty under load; such a picture is refused.
+	test $$(stat -c %s $(PICTURE_DIR)/txs_cells.png) -gt 200000 \
+	  || { echo "readme-picture: the cells' picture came out empty, draw it again"; exit 1; }
 	convert $(PICTURE_DIR)/txs_clock.png -colorspace HSL -channel G -separate +channel -threshold 25% \
 	  -morphology Dilate Disk:1.5 $(PICTURE_DIR)/txs_clock_mask.png
 	convert $(PICTURE_DIR)/txs_cells.png \

@@ -187,9 +187,17 @@ The scan ports are timed in both modes against the clock of their chain, with ha
 period outside the block (5 ns in the shift mode at 10 ns). In the shift mode the other ports
 keep their functional budgets.
 
+In release 1.1, ``resid_valid`` reaches the queue's unit clock gate through the new enable
+cone, so its setup slack at SS against its budget fell from 130.5 ps to 72.5 ps, timed without
+a port driver as the Liberty views are. ``resid_ready`` leaves 7.8 ps less at SS (120.4 ps),
+since the isolating buffer and the new wires load and couple to its logic, and
+``result_valid`` 4.1 ps less (211.1 ps); every other port is within 2.1 ps of release 1.0 at
+SS and FF (run record r10).
+
 For hold, every input is timed with a delay outside of 0 ps, counted like the budgets from
 the mean clock arrival at the registers, and the 8 ps hold uncertainty of the specification.
-The worst input, a ``resid_data`` bit, has 9.0 ps to spare at FF. A source whose data can
+The worst input, a ``resid_data`` bit, has 8.9 ps to spare at FF in release 1.1 (9.0 ps in
+1.0). A source whose data can
 change earlier than the mean clock arrival inside the block needs hold buffers on the chip's
 side, which the FF Liberty model shows.
 

@@ -118,3 +118,25 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 106,643 placed
      - 15,128 placed
      - r9_release
+   * - r10, reason
+     - 94e4f5e
+     - release 1.0 rebuilt; the held-beat case on the 1.0 RTL, which fails, and the held window's power
+     - +22.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 106,643 placed
+     - 15,128 placed
+     - r10_reason
+   * - r10
+     - RELEASE_COMMIT
+     - release 1.1: clean make signoff with the ECO and the release bars, SIGNOFF PASS, own checks and hand-off read-back pass
+     - SETUP_PS
+     - 0
+     - HOLD_PS
+     - 0
+     - 0
+     - PLACED_CELLS placed
+     - CELL_AREA placed
+     - r10_release

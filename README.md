@@ -98,7 +98,9 @@ Weaknesses found along the way and left as they are:
   the specified length makes redundant, and a sum bit below the bits that the cost uses;
 - the ECO cone lies across about 40 um near the queue's registers, in sites that filler left
   free, so the enable path into the queue's unit gate has +54.4 ps of setup slack at SS
-  against +112.4 ps in release 1.0; it is not the worst path;
+  against +112.4 ps in release 1.0 (not the worst path), and `resid_valid`'s setup slack at
+  its pin fell from 130.5 to 72.5 ps at SS. `resid_ready` leaves 7.8 ps less and
+  `result_valid` 4.1 ps less than in release 1.0, every other port within 2.1 ps;
 - the spare flops are on no clock tree or scan chain, so a metal-only change that uses one
   must take its clock from a nearby leaf net and check its skew and hold;
 - the power figures propagate activity through the logic from register and gate activity,
@@ -127,35 +129,46 @@ The landing test, which `.ci/run` calls, is:
 
 It runs the sign-off command on the locked limits, the design description, the testbench,
 its coverage, its mutants and the planted faults (the two held-high clock-gate enables against
-the clock-gating bench), then the same checks but coverage on the release 1.1 ECO's patched
-copy (`make eco-function`, configured in `signoff/txs_eco.toml`), the model self-test, the
-clock-gating bench, synthesis and placement,
-the early sign-off check on the placed DEF, equivalence of the placed netlist with the RTL, and
-the project's own checks on the placed layout with their self-tests (floorplan and scan plan,
-utilization, the four-state reset simulation, the gated-flop and SLVT shares, the power ratio
-script). Other targets: `make bench`, `make units` and `make gating` (simulation), `make synth`,
-`make floorplan`, `make place`, `make early`, `make equiv`, `make final` (clock tree, routing
-with its ECO stage, GDS), `make checks` and `make checks-selftest` (the own checks on the final
-layout, with the clock insertion and skew measurement, the scan shift simulation and the ECO
-stage's guard), `make power`, `make handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and
-the resolved constraints of both modes in `build/handoff/`, with a manifest),
-`make handoff-check` and `make handoff-check-selftest` (the views read back),
-`make readme-picture`, and `make signoff` (the whole layout from a clean build, the sign-off
-command with the release bars, the own checks, their self-tests, the power figures and ratios
-and the hand-off views with their read-back; every part runs, and the target names the parts
-that failed).
+the clock-gating bench), then the same checks but coverage on release 1.1's patched copy
+(`make eco-function`, configured in `signoff/txs_eco.toml`, with the held run and the fault
+that reverts the accept term), the model self-test, the clock-gating bench, synthesis and
+placement, the early sign-off check on the placed DEF, equivalence of the placed netlist with
+the RTL, and the project's own checks on the placed layout with their self-tests (floorplan and
+scan plan, utilization, the four-state reset simulation, the gated-flop and SLVT shares, the
+power ratio script).
+
+`make signoff` builds and judges release 1.1 from a clean build: the 1.0 layout (`make final`),
+the patched copies (`make eco-sources`), the ECO stage (`make eco`: `eco-base` checks the
+rebuilt netlist, LEF and SPEF against run record r9, `eco-synth` synthesizes the patched RTL,
+`eco-layout` places and routes the change and judges it), the sign-off command on
+`signoff/txs_eco.toml` with the release bars, the own checks and their self-tests on the ECO
+layout (`make eco-checks eco-checks-selftest`), its power against release 1.0 (`make
+eco-power`), the stage's self-test (`make eco-selftest`), the reason run on 1.0 (`make
+eco-reason`) and the 1.1 hand-off views with their read-back (`make eco-handoff`); every part
+runs, and the target names the parts that failed. `make signoff-1.0` repeats release 1.0's
+sign-off on the rebuilt 1.0 layout.
+
+Other targets: `make bench`, `make units` and `make gating` (simulation), `make eco-bench`,
+`make eco-gating` and `make eco-gating-base` (the patched benches, the last on the 1.0 RTL),
+`make synth`, `make floorplan`, `make place`, `make early`, `make equiv`, `make final` (clock
+tree, routing with its ECO stage, GDS), `make checks` and `make checks-selftest` (the own checks
+on the final 1.0 layout), `make power`, `make handoff`, `make handoff-check` and
+`make handoff-check-selftest` (release 1.0's views), `make readme-picture` and
+`make readme-picture-eco`.
 
 The project needs these installed tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/txs.toml`;
+- `signoff`, the project's sign-off command, configured in `signoff/txs.toml` (release 1.0) and
+  `signoff/txs_eco.toml` (release 1.1);
 - the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   with their versions and the step each runs;
-- OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3
-  and ImageMagick.
+- OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3,
+  GNU patch and ImageMagick.
 
-Build products go to `build/`, which starts empty. From a fresh clone of commit d90416d, with
-an empty home folder, `.ci/run` and its landing test took 10 minutes on 15 cores, and
-`make signoff` from a fresh clone of commit 14dc256 took 64 minutes (run r9).
+Build products go to `build/`, which starts empty. From a fresh clone of commit c6a8274, with
+an empty home folder, `.ci/run` and its landing test took 13 minutes on 15 cores, and
+`make signoff` from a fresh clone of commit RELEASE_COMMIT took RELEASE_MINUTES minutes (run
+r10).
 
 ## Layout of the repository
 
@@ -165,6 +178,7 @@ an empty home folder, `.ci/run` and its landing test took 10 minutes on 15 cores
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model package and its self-test |
 | `tb/` | top testbench, clock-gating bench, four-state reset bench, unit benches, macro and cell models |
+| `eco/` | release 1.1's patch of the RTL, testbench and interface specification, and its design description |
 | `tests/` | inputs of the project's own checks, and the planted faults of the sign-off command's `faults` check |
 | `constraints/` | timing constraints by mode |
 | `flow/` | flow settings and layout scripts |
