@@ -90,12 +90,17 @@ ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HAN
   HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
   HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
   HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
-.PHONY: signoff signoff-1.0 eco-checks eco-checks-selftest eco-handoff
+.PHONY: signoff signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
 eco-checks:
 	$(MAKE) -j1 checks $(ECO_CHECKS_VARS)
 
 eco-checks-selftest:
 	$(MAKE) -j1 checks-selftest $(ECO_CHECKS_VARS)
+
+# The power chain's self-test on the ECO layout's logs. The variables name the patched copies,
+# so they are expanded in a make of their own, after make eco-sources has written the copies.
+eco-power-selftest:
+	$(MAKE) -j1 power-selftest-layout $(ECO_POWER_VARS)
 
 eco-handoff:
 	$(MAKE) -j1 handoff $(ECO_HANDOFF_VARS)
@@ -112,7 +117,7 @@ signoff:
 	$(MAKE) -j1 eco-checks-selftest || failed="$$failed checks-selftest"; \
 	$(MAKE) -j1 eco-power || failed="$$failed eco-power"; \
 	$(MAKE) -j1 eco-selftest || failed="$$failed eco-selftest"; \
-	$(MAKE) -j1 power-selftest-layout $(ECO_POWER_VARS) || failed="$$failed power-selftest-layout"; \
+	$(MAKE) -j1 eco-power-selftest || failed="$$failed power-selftest-layout"; \
 	$(MAKE) -j1 eco-reason || failed="$$failed eco-reason"; \
 	$(MAKE) -j1 handoff $(ECO_HANDOFF_VARS) || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check $(ECO_HANDOFF_VARS) || failed="$$failed handoff-check"; \
