@@ -130,13 +130,13 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 15,128 placed
      - r10_reason
    * - r10
-     - RELEASE_COMMIT
+     - 2b1ebdb
      - release 1.1: clean make signoff with the ECO and the release bars, SIGNOFF PASS, own checks and hand-off read-back pass
-     - SETUP_PS
+     - +22.6
      - 0
-     - HOLD_PS
+     - +8.9
      - 0
      - 0
-     - PLACED_CELLS placed
-     - CELL_AREA placed
+     - 107,267 placed
+     - 15,207 placed
      - r10_release

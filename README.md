@@ -18,7 +18,7 @@ entering at the southwest corner, and the 51 spare groups of the ECO in magenta.
 are on the west edge, result pins on the east and AXI4-Lite and scan on the south.
 `make readme-picture-eco` draws it from the ECO layout's DEF.
 
-**Release 1.1, SIGNOFF PASS.** Release 1.1 is commit RELEASE_COMMIT, release 1.0 changed by a
+**Release 1.1, SIGNOFF PASS.** Release 1.1 is commit 2b1ebdb, release 1.0 changed by a
 functional ECO on its routed layout: the queue's unit clock gate opens only on an accepted beat
 (`resid_valid & resid_ready`), so a source that holds a beat while the queue cannot take it no
 longer keeps the queue's clocks running, and 51 groups of spare cells are in place for later
@@ -28,7 +28,8 @@ it, and the sign-off command passed every check of the ECO configuration (`signo
 with the release bars; the project's own checks, their self-tests, the power comparison with
 release 1.0 and the read-back of the 1.1 hand-off views all passed. Every port, pin, the outline,
 the placement of every 1.0 cell, the clock tree and the wiring of all but the 20 nets that the
-change touched are those of release 1.0.
+change touched are those of release 1.0. The commits after 2b1ebdb change only documents and
+run records.
 
 **Release 1.0** is commit 14dc256 (tag v1.0), signed off by `make signoff` from a fresh clone in
 run r9. Its RTL, testbench and flow scripts are unchanged in this repository, so `make final`
@@ -39,11 +40,14 @@ rebuilds its layout exactly; `make signoff-1.0` repeats its sign-off.
 The RTL is frozen at commit 0343173. The outline was derived from that commit's synthesized
 netlist (95,813 cells, 3,979 um2 of macros) at 54% starting utilization as a 1.6:1 rectangle,
 and is fixed in `flow/config.mk`; the design plan, section Floorplan, gives the derivation.
-From here on an RTL change needs a reason from a report, a review or a failing test.
+From here on an RTL change needs a reason from a report, a review or a failing test. Release
+1.1's one change, the queue gate's accept term, is a patch in `eco/` that make applies to a
+copy, and its reason is run record r10, reason: a beat held on release 1.0's port kept the
+queue's clock running.
 
 ## Targets and results
 
-Figures come from run r10 (`make signoff` from a fresh clone of commit RELEASE_COMMIT, release
+Figures come from run r10 (`make signoff` from a fresh clone of commit 2b1ebdb, release
 1.1); the column for release 1.0 is run r9. The run records are in `runs/`.
 
 | Target | Specification | Release 1.1 (r10) | Release 1.0 (r9) | From |
@@ -68,7 +72,7 @@ Figures come from run r10 (`make signoff` from a fresh clone of commit RELEASE_C
 | Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2 | die 236.412 x 147.960 um (34,979.5 um2), 52.3% cell utilization with the spares | 52.0% | sign-off goal `die_area_um2`, `make utilization` |
 | ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 with the spare list | written and read back: every port within 5 ps of the routed block or explained, LEF as the layout | the same, without the spare list | `make eco-handoff` |
-| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 107,254 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
+| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
 
 The core is 33,338 um2 and the die 34,980 um2. The design is about twice the specification's
 estimate, because the two transforms each take a beat of any size and kernel every cycle; the
@@ -165,9 +169,10 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3,
   GNU patch and ImageMagick.
 
-Build products go to `build/`, which starts empty. From a fresh clone of commit c6a8274, with
-an empty home folder, `.ci/run` and its landing test took 13 minutes on 15 cores, and
-`make signoff` from a fresh clone of commit RELEASE_COMMIT took RELEASE_MINUTES minutes (run
+Build products go to `build/`, which starts empty. From a fresh clone of commit 2b1ebdb, with
+an empty home folder, `.ci/run` and its landing test took 15 minutes on 15 cores while the
+release run shared the machine, and
+`make signoff` from a fresh clone of commit 2b1ebdb took RELEASE_MINUTES minutes (run
 r10).
 
 ## Layout of the repository
