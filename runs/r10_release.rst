@@ -1,13 +1,21 @@
 r10: release 1.1, make signoff from a fresh clone with the ECO and the release bars
 ===================================================================================
 
-``make signoff`` ran in a fresh clone of commit 2b1ebdb, with an empty build folder, in
+``make signoff`` ran in a fresh clone of commit 70add3c, with an empty build folder, in
 RELEASE_MINUTES minutes on 15 cores: the 1.0 layout, its check against run record r9, the
 patched copies, the ECO stage, the sign-off command on the ECO configuration with
-``--release``, the stage's self-test, the project's own checks and their self-tests on the ECO
-layout, its power against release 1.0, the reason run on 1.0 (run record r10, reason), and the
-1.1 hand-off views with their read-back. The session's own environment was used, not an empty
-home folder.
+``--release``, the project's own checks and their self-tests on the ECO layout, its power
+against release 1.0, the stage's self-test, the reason run on 1.0 (run record r10, reason),
+and the 1.1 hand-off views with their read-back. The session's own environment was used, not
+an empty home folder.
+
+A first run at commit 2b1ebdb passed every part but one: the power chain's self-test on the
+ECO layout found no RTL to simulate. make expands a whole recipe before running it, so the
+self-test's list of patched RTL files was taken before ``make eco-sources`` had written them.
+That self-test now runs in a make of its own (``make eco-power-selftest``), which passed on the
+first run's build, and the run was repeated from a fresh clone of the commit with the fix.
+Both runs made the same ECO layout (its DEF has the same SHA-256), and the figures below are
+those of the second.
 
 The rebuilt 1.0 layout equalled release 1.0: its netlist, LEF and SPEF have the checksums of
 run r9's views behind their headers. The ECO stage took six gates from the patched synthesis,
@@ -86,8 +94,9 @@ stage's self-test:
 
 The clock tree is that of 1.0, yet the project's measurement reads the ``clk`` sinks 0.9 ps
 earlier than on 1.0 (315.0 ps mean there): the wiring of the trunk's first net is unchanged,
-and its extracted capacitance fell by 0.5 fF, since wires of the old cone beside it are gone.
-The sign-off command's latency is 311.1 ps on both layouts.
+and its extracted capacitance fell by 0.5 fF, so a neighbouring wire that the ECO removed or
+routed anew couples to it less; which one was not traced. The sign-off command's latency is
+311.1 ps on both layouts.
 
 Power at TT on the ECO layout, with the activity of the patched RTL's bench runs:
 
@@ -115,8 +124,9 @@ Power at TT on the ECO layout, with the activity of the patched RTL's bench runs
      - 0.90
      - 1.38
 
-The 612 spare cells and the 13 buffers add leakage below the printed precision, and the
-spare flops and clock gates are held still, their clocks and inputs tied. The held run on the
+Idle leakage of the standard cells is 0.0772 mW on both layouts, so the 612 spare cells and
+the 13 buffers add less than 0.1 uW at TT; the spare flops and clock gates are held still in
+the analysis, their clocks and inputs tied. The held run on the
 ECO layout costs less than the idle run, since the idle run drives random ``resid_data`` every
 cycle while a held beat keeps it still.
 

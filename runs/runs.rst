@@ -130,7 +130,7 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 15,128 placed
      - r10_reason
    * - r10
-     - 2b1ebdb
+     - 70add3c
      - release 1.1: clean make signoff with the ECO and the release bars, SIGNOFF PASS, own checks and hand-off read-back pass
      - +22.6
      - 0

@@ -18,7 +18,7 @@ entering at the southwest corner, and the 51 spare groups of the ECO in magenta.
 are on the west edge, result pins on the east and AXI4-Lite and scan on the south.
 `make readme-picture-eco` draws it from the ECO layout's DEF.
 
-**Release 1.1, SIGNOFF PASS.** Release 1.1 is commit 2b1ebdb, release 1.0 changed by a
+**Release 1.1, SIGNOFF PASS.** Release 1.1 is commit 70add3c, release 1.0 changed by a
 functional ECO on its routed layout: the queue's unit clock gate opens only on an accepted beat
 (`resid_valid & resid_ready`), so a source that holds a beat while the queue cannot take it no
 longer keeps the queue's clocks running, and 51 groups of spare cells are in place for later
@@ -28,7 +28,7 @@ it, and the sign-off command passed every check of the ECO configuration (`signo
 with the release bars; the project's own checks, their self-tests, the power comparison with
 release 1.0 and the read-back of the 1.1 hand-off views all passed. Every port, pin, the outline,
 the placement of every 1.0 cell, the clock tree and the wiring of all but the 20 nets that the
-change touched are those of release 1.0. The commits after 2b1ebdb change only documents and
+change touched are those of release 1.0. The commits after 70add3c change only documents and
 run records.
 
 **Release 1.0** is commit 14dc256 (tag v1.0), signed off by `make signoff` from a fresh clone in
@@ -47,7 +47,7 @@ queue's clock running.
 
 ## Targets and results
 
-Figures come from run r10 (`make signoff` from a fresh clone of commit 2b1ebdb, release
+Figures come from run r10 (`make signoff` from a fresh clone of commit 70add3c, release
 1.1); the column for release 1.0 is run r9. The run records are in `runs/`.
 
 | Target | Specification | Release 1.1 (r10) | Release 1.0 (r9) | From |
@@ -170,9 +170,9 @@ The project needs these installed tools:
   GNU patch and ImageMagick.
 
 Build products go to `build/`, which starts empty. From a fresh clone of commit 2b1ebdb, with
-an empty home folder, `.ci/run` and its landing test took 15 minutes on 15 cores while the
-release run shared the machine, and
-`make signoff` from a fresh clone of commit 2b1ebdb took RELEASE_MINUTES minutes (run
+an empty home folder, `.ci/run` and its landing test took 15 minutes on 15 cores while a
+release run shared the machine (the landing test is unchanged at 70add3c), and
+`make signoff` from a fresh clone of commit 70add3c took RELEASE_MINUTES minutes (run
 r10).
 
 ## Layout of the repository
