@@ -630,8 +630,9 @@ so that the tree, placement, pins, grid and wiring that 1.0 closed stay as they 
 The change closes a gap in the clock gating. The queue's unit gate opened on ``resid_valid``
 alone, also while ``resid_ready`` was low, so a residual source that offered the next block
 while the unit was disabled or full kept the queue's unit clock running, and with it the two
-queue SRAMs, although no beat was taken (7.5 mW against 1.6 mW at idle, run record r10, reason). The gate
-now opens on the accept condition, ``resid_valid & resid_ready``. The ``capture`` flops that
+queue SRAMs, although no beat was taken: 7.5 mW against 1.6 mW at idle (run record r10,
+reason). The gate now opens on the accept condition, ``resid_valid & resid_ready``. The
+``capture`` flops that
 raise ``beat_valid`` sit on the unit clock, so the gate has to open on the accepting edge
 itself, and the input register stays where it is. No register, port or result changes. The
 RTL, bench and specification changes are a patch in ``eco/`` that make applies to copies, since
