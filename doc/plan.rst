@@ -632,11 +632,10 @@ alone, also while ``resid_ready`` was low, so a residual source that offered the
 while the unit was disabled or full kept the queue's unit clock running, and with it the two
 queue SRAMs, although no beat was taken: 7.5 mW against 1.6 mW at idle (run record r10,
 reason). The gate now opens on the accept condition, ``resid_valid & resid_ready``. The
-``capture`` flops that
-raise ``beat_valid`` sit on the unit clock, so the gate has to open on the accepting edge
-itself, and the input register stays where it is. No register, port or result changes. The
-RTL, bench and specification changes are a patch in ``eco/`` that make applies to copies, since
-the 1.0 sources must still rebuild the 1.0 database.
+``capture`` flops that raise ``beat_valid`` sit on the unit clock, so the gate has to open on
+the accepting edge itself, and the input register stays where it is. No register, port or
+result changes. The RTL, bench and specification changes are a patch in ``eco/`` that make
+applies to copies, since the 1.0 sources must still rebuild the 1.0 database.
 
 The ECO stage rebuilds the 1.0 layout and stops unless its netlist, LEF and SPEF equal release
 1.0's. It synthesizes the patched RTL as 1.0 was synthesized and takes from it the enable cone
