@@ -2,7 +2,7 @@ r10: release 1.1, make signoff from a fresh clone with the ECO and the release b
 ===================================================================================
 
 ``make signoff`` ran in a fresh clone of commit 70add3c, with an empty build folder, in
-RELEASE_MINUTES minutes on 15 cores: the 1.0 layout, its check against run record r9, the
+88 minutes on 15 cores: the 1.0 layout, its check against run record r9, the
 patched copies, the ECO stage, the sign-off command on the ECO configuration with
 ``--release``, the project's own checks and their self-tests on the ECO layout, its power
 against release 1.0, the stage's self-test, the reason run on 1.0 (run record r10, reason),
@@ -44,14 +44,14 @@ The sign-off command on ``signoff/txs_eco.toml``:
 
 .. code-block:: text
 
-   PASS  bench        15 of 15 items passed, 328 s
-   PASS  frozen       7 of 7 items passed, 341 s
-   PASS  slack        36 of 36 items passed, 307 s
-   PASS  gatesim      22 of 22 items passed, 1339 s
-   PASS  mutants      2 of 2 items passed, 1697 s
-   PASS  rtl          7 of 7 items passed, 2281 s
+   PASS  bench        15 of 15 items passed, 350 s
+   PASS  frozen       7 of 7 items passed, 354 s
+   PASS  slack        36 of 36 items passed, 327 s
+   PASS  gatesim      22 of 22 items passed, 1167 s
+   PASS  mutants      2 of 2 items passed, 1602 s
+   PASS  rtl          7 of 7 items passed, 2011 s
    PASS  goals        15 of 15 items passed, 0 s
-   PASS  faults       3 of 3 items passed, 8 s
+   PASS  faults       3 of 3 items passed, 7 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS txs-eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
@@ -84,6 +84,8 @@ stage's self-test:
    POWER RATIO PASS: idle 0.8% (at most 15%), quarter load 23.6% (at most 40%)
    ECO POWER: held           0.48                1.38   standard cells 0.54% of full load (at most 15.0%)
    ECO POWER PASS: every run within 1% of release 1.0 or lower, and the held beat within the idle bound
+   PASS full-load activity as the idle run's: FIGURE idle_pct 100.0, ratio check exits 1
+   PASS renamed cost-engine registers: POWER registers matched to RTL names: 9243 of 13495
    ECO: planted: hold buffer hold14286 taken out of its path
    ECO STAGE FAIL: hold FF -7.5 ps is below +7.0 ps
    PASS planted hold buffer taken out: the stage fails on hold
@@ -134,7 +136,7 @@ Hand-off views
 --------------
 
 ``make eco-handoff`` wrote the 1.1 views from the ECO layout; the manifest names commit
-2b1ebdb (clean) for the views and the layout, and lists the spare cells as a view of their own.
+70add3c (clean) for the views and the layout, and lists the spare cells as a view of their own.
 
 .. list-table::
    :header-rows: 1
@@ -147,28 +149,28 @@ Hand-off views
      - ``2ba7f2baaa88539ba00a7b2af487fb432e9852b3aee7803f84ae4da8dac72308``
    * - ``txs.lef``
      - 58,127
-     - ``a0532d4390d5d2e2175d730c994296e68def87725ae3993a619915cc03fc368a``
+     - ``acfb6dcc806563bfc5e3900d5599f1e6574c0e6d37952f27db5de94781a47418``
    * - ``txs_ss.lib``
      - 1,006,568
-     - ``dbbc9a8c43cd5ab31421ca0786361da7eb78d5f510106de78e738dfbb49592b1``
+     - ``e197805bbc19e28b614451c6583360fd45d4012edd8cce27b687db3d09823563``
    * - ``txs_ff.lib``
      - 975,863
-     - ``c1993b21f40996ca9325de32d243a9dff769475f823a857d409af69ff40d6c09``
+     - ``9048b14ed303f58a77ce9a26df0599b6d46bb1cf18e2f28fc268bc5cc4003bbc``
    * - ``txs.v``
      - 13,651,453
-     - ``5af35e7527810c705312ed38b016eb043f5a564ce0b58e0965f17e275a980b74``
+     - ``bd3ae95653d4eb1092b5b8f891d0da328a1a46e511067fad7edd870cc2eedf59``
    * - ``txs.spef``
      - 96,643,665
-     - ``f2e522a7e459632a3efb8cb61590d8a557b91e4680594dcec826891135f65562``
+     - ``8119627090b0d173bd2c8ebc52173168246f89ef5f2f8b1335323dc35d19905a``
    * - ``txs_func.sdc``
      - 182,794
-     - ``8c36fbd7e873540deeb31ab739ec9190a40c42ab50d5a86412f8203644ec2de8``
+     - ``6f618c6790ed7fe5c8185e8dcf0b9a119f0148c73966218724b8856dde158719``
    * - ``txs_shift.sdc``
      - 182,814
-     - ``0a4594b3cdca74eb130d082d512c7234bf43d2fb0ca990616abcea0b03c63613``
+     - ``e0eb58ab07b19cb001d4cca0de1e52722e7b6b7798f6a06f7ea1d9aa3b40b0a0``
    * - ``txs_spare_cells.txt``
      - 31,795
-     - ``230b7f4347e2a551c21a3ffe6562e0c1ae212d9768bb2106c1c1d067799151d9``
+     - ``25ec4601ab3767505744a6f054d24ba53bc2c326b27d7925642036640c5e78fe``
 
 The read-back compared each Liberty view with the ECO layout's own timing, port by port:
 
@@ -190,8 +192,8 @@ since it feeds the new enable cone of the queue's unit gate. Against r9, ``resid
 7.8 ps less at SS and ``result_valid`` 4.1 ps less; every other port is within 2.1 ps. With
 one buffer on ``resid_ready``'s last net only, in a trial before this run, the port had lost
 16.6 ps and its hold difference had left the explained range; a buffer on every kept net
-brought it back within it. The GDS carries its write time, so its checksum changes with every
-build of the same layout.
+brought it back within it. The ECO's GDS carries no write time: both runs wrote it with the
+same SHA-256.
 
 
 Before and after

@@ -172,7 +172,7 @@ The project needs these installed tools:
 Build products go to `build/`, which starts empty. From a fresh clone of commit 2b1ebdb, with
 an empty home folder, `.ci/run` and its landing test took 15 minutes on 15 cores while a
 release run shared the machine (the landing test is unchanged at 70add3c), and
-`make signoff` from a fresh clone of commit 70add3c took RELEASE_MINUTES minutes (run
+`make signoff` from a fresh clone of commit 70add3c took 88 minutes (run
 r10).
 
 ## Layout of the repository
