@@ -1,7 +1,14 @@
-# TXS scan shift mode, both clocks at 100 MHz
+# TXS scan shift mode, both clocks at 100 MHz; the ports and resets keep their functional budgets
 set core_period 10000
 set axi_period 10000
 set scan_enable 1
+
+# input and output delays outside the block on the residual, result and AXI4-Lite ports, and the
+# reset inputs' bound
+set resid_delay 424
+set result_delay 377
+set axi_delay 850
+set reset_bound 943
 
 # read from the project root, where every tool runs
 source constraints/txs_timing.sdc

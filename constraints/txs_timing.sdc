@@ -1,4 +1,5 @@
-# Clocks, ports and exceptions of TXS; the mode file sets the periods and scan_en
+# Clocks, ports and exceptions of TXS. The mode file sets the periods, scan_en, the port budgets
+# (resid_delay, result_delay, axi_delay: the external share of each path) and the reset bound.
 # Times in ps, capacitances in fF.
 
 # core clock
@@ -52,15 +53,15 @@ if {[info exists virtual_port_clocks]} {
 
 # residual port
 set resid_inputs [get_ports {resid_valid resid_data[*] resid_last}]
-set_input_delay {*}$core_reference -max 424 $resid_inputs
+set_input_delay {*}$core_reference -max $resid_delay $resid_inputs
 set_input_delay {*}$core_reference -min 0 $resid_inputs
-set_output_delay {*}$core_reference -max 424 [get_ports resid_ready]
+set_output_delay {*}$core_reference -max $resid_delay [get_ports resid_ready]
 set_output_delay {*}$core_reference -min 0 [get_ports resid_ready]
 
 # result port
-set_input_delay {*}$core_reference -max 377 [get_ports result_ready]
+set_input_delay {*}$core_reference -max $result_delay [get_ports result_ready]
 set_input_delay {*}$core_reference -min 0 [get_ports result_ready]
-set_output_delay {*}$core_reference -max 377 [get_ports {result_valid result_data[*]}]
+set_output_delay {*}$core_reference -max $result_delay [get_ports {result_valid result_data[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {result_valid result_data[*]}]
 
 # AXI4-Lite port
@@ -68,9 +69,9 @@ set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdat
                            s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
                             s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay {*}$axi_reference -max 850 $axi_inputs
+set_input_delay {*}$axi_reference -max $axi_delay $axi_inputs
 set_input_delay {*}$axi_reference -min 0 $axi_inputs
-set_output_delay {*}$axi_reference -max 850 $axi_outputs
+set_output_delay {*}$axi_reference -max $axi_delay $axi_outputs
 set_output_delay {*}$axi_reference -min 0 $axi_outputs
 
 # scan port: chains 0 to 6 on clk and chain 7 on axi_clk, half a period each way
@@ -97,6 +98,6 @@ if {$scan_enable eq "free"} {
 # Both resets are asynchronous at the pins and enter through two-flop synchronizers that pass the
 # assertion as well as the release. The bound keeps each input's wire to its first flop within one
 # core cycle.
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

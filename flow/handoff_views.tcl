@@ -27,7 +27,13 @@ set ::clock_tree_built 1
 if {$view eq "timing"} {
   set handoff_views 1
 }
-source constraints/txs_$mode.sdc
+# The mode files are the release's own (HANDOFF_SDC_PREFIX, constraints/txs_ unless a speed grade
+# gives its own).
+set sdc_prefix constraints/txs_
+if {[info exists ::env(HANDOFF_SDC_PREFIX)] && $::env(HANDOFF_SDC_PREFIX) ne ""} {
+  set sdc_prefix $::env(HANDOFF_SDC_PREFIX)
+}
+source ${sdc_prefix}$mode.sdc
 set_propagated_clock [all_clocks]
 
 # resolved constraints, with the reference registers that the routed tree gives

@@ -1,0 +1,14 @@
+# TXS 1.2 GHz speed grade, functional mode
+set core_period 833
+set axi_period 1666
+set scan_enable 0
+
+# input and output delays outside the block on the residual, result and AXI4-Lite ports, and the
+# reset inputs' bound
+set resid_delay 375
+set result_delay 333
+set axi_delay 751
+set reset_bound 833
+
+# read from the project root, where every tool runs
+source constraints/txs_timing.sdc
