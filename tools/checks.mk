@@ -147,6 +147,7 @@ vt-share-selftest:
 CLOCK_DEF ?= $(CHECKS_FLOW)/txs_final.def
 CLOCK_SPEF ?= $(CHECKS_FLOW)/orfs/results/asap7/txs/base/6_final.spef
 CLOCK_CORNERS ?= SS TT FF
+CLOCK_SDC ?= constraints/txs_func.sdc
 .PHONY: clock-tree clock-tree-selftest
 ifeq ($(CHECKS_LAYOUT),final)
 CHECKS += clock-tree
@@ -156,7 +157,7 @@ clock-tree:
 	mkdir -p $(CHECKS_BUILD)
 	status=0; for corner in $(CLOCK_CORNERS); do \
 	  log=$(CHECKS_BUILD)/clock_tree_$$corner.log; \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=constraints/txs_func.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
 	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep -q "^CLOCK TREE PASS" $$log || status=1; \
 	  grep -E "^(FIGURE|CLOCK)" $$log || tail -5 $$log; \

@@ -9,6 +9,10 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 TXS_RTL ?= rtl/txs_pkg.sv $(filter-out rtl/txs_pkg.sv,$(wildcard rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow
+# the flow configuration and the layout mode file; a speed grade gives its own
+FLOW_CONFIG ?= flow/config.mk
+SYNTH_SDC ?= constraints/txs_layout.sdc
+EARLY_CONFIG ?= signoff/txs.toml
 
 # synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -34,13 +38,13 @@ $(SYNTH_LIST): FORCE
 # Synthesis reads a copy of the RTL, which stays beside the netlist: the equivalence check takes its
 # reference from that copy, since the RTL may have changed after synthesis.
 SYNTH_SOURCES = $(SYNTH_DIR)/rtl
-$(SYNTH_NETLIST): $(SYNTH_LIST) $(TXS_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_LIST) $(TXS_RTL) $(SYNTH_SDC) constraints/txs_timing.sdc tools/synth.tcl
 	rm -rf $(SYNTH_SOURCES)
 	mkdir -p $(SYNTH_SOURCES)
 	cp $(TXS_RTL) $(SYNTH_SOURCES)
 	echo "$(TXS_RTL)" > $(SYNTH_SOURCES)/sources.txt
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=txs SYNTH_RTL="$(addprefix $(SYNTH_SOURCES)/,$(notdir $(TXS_RTL)))" \
-	  SYNTH_SDC=constraints/txs_layout.sdc \
+	  SYNTH_SDC=$(SYNTH_SDC) \
 	  SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SETUP_MARGIN=$(SYNTH_SETUP_MARGIN) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -51,12 +55,12 @@ $(SYNTH_NETLIST): $(SYNTH_LIST) $(TXS_RTL) $(wildcard constraints/*.sdc) tools/s
 ORFS_DIR = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_DIR)/results/asap7/txs/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   NUM_CORES=$(FLOW_THREADS)
 ORFS_KEEP = -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(wildcard constraints/*.sdc)
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) constraints/txs_timing.sdc
 	rm -rf $(ORFS_DIR)
 	$(ORFS) synth
 
@@ -73,7 +77,7 @@ place: floorplan
 	  openroad -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 early:
-	signoff run signoff/txs.toml --early $(PLACE_DEF) --out $(FLOW_BUILD)/signoff_early -j $(FLOW_THREADS)
+	signoff run $(EARLY_CONFIG) --early $(PLACE_DEF) --out $(FLOW_BUILD)/signoff_early -j $(FLOW_THREADS)
 
 # Equivalence of the placed netlist with the RTL. eqcheck refuses paths through links and inputs in
 # its own folder, so it runs in the build folder's real path with its inputs one folder below.
@@ -138,6 +142,7 @@ HANDOFF_GDS ?= $(ORFS_RESULTS)/6_final.gds
 HANDOFF_NETLIST ?= $(ORFS_RESULTS)/6_final.v
 HANDOFF_FLOW_COMMIT ?= $(FINAL_COMMIT)
 HANDOFF_SPARES ?=
+HANDOFF_SDC_PREFIX ?= constraints/txs_
 HANDOFF_SESSIONS = timing:func:SS timing:func:FF constraints:func:SS constraints:shift:SS
 .PHONY: handoff
 handoff:
@@ -147,7 +152,7 @@ handoff:
 	  view=$${session%%:*}; corner=$${session##*:}; mode=$${session#*:}; mode=$${mode%:*}; \
 	  log=$(HANDOFF_LOGS)/$${view}_$${mode}_$$corner.log; \
 	  HANDOFF_VIEW=$$view HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_ODB) \
-	    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_DIR=$(HANDOFF_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC_PREFIX=$(HANDOFF_SDC_PREFIX) FLOW_HOME=$(FLOW_HOME) \
 	    laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/handoff_views.tcl > $$log 2>&1 \
 	    || { tail -5 $$log; echo "HANDOFF FAIL: session $$session"; exit 1; }; \
 	  ! grep -E "^\[ERROR" $$log || { echo "HANDOFF FAIL: session $$session reports errors"; exit 1; }; \
