@@ -27,16 +27,28 @@ proc clock_port {net} {
   return ""
 }
 
-# flops by clock domain
+# flops by clock domain; spare flops (spare_*), whose clocks are tied, join no chain
 set domains [dict create clk {} axi_clk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $clock]} {
     utl::error FLW 901 "Scan flop [$inst getName] has its clock from '$clock', not from clk or axi_clk"
   }
   set box [$inst getBBox]
   dict lappend domains $clock [list $inst [$box xCenter] [$box yCenter] [[$inst findITerm CLK] getNet]]
+}
+
+# distance from a placed port to a cell
+proc pin_distance {port inst} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set cell [$inst getBBox]
+  expr {abs([$box xCenter] - [$cell xCenter]) + abs([$box yCenter] - [$cell yCenter])}
 }
 
 # Each domain's flops are cut into strips of equal counts from west to east, one strip a chain.
@@ -88,6 +100,17 @@ foreach clock {clk axi_clk} {
         list [lindex $flop 0] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] [lindex $flop 2]
       }]
       lappend order {*}[lmap flop [lsort -real -index 1 [lsort -integer -index 2 $ranked]] {lindex $flop 0}]
+    }
+    # With the ports already placed (::scan_fixed_pins), a chain starts at the end nearer its
+    # scan_in pin, if that shortens the two ends' wires.
+    if {[info exists ::scan_fixed_pins] && $::scan_fixed_pins} {
+      set forward [expr {[pin_distance "scan_in\[$index\]" [lindex $order 0]]
+                         + [pin_distance "scan_out\[$index\]" [lindex $order end]]}]
+      set backward [expr {[pin_distance "scan_in\[$index\]" [lindex $order end]]
+                          + [pin_distance "scan_out\[$index\]" [lindex $order 0]]}]
+      if {$backward < $forward} {
+        set order [lreverse $order]
+      }
     }
     dict set chains $index [list $clock $order]
   }
@@ -152,4 +175,4 @@ close $chain_file
 
 puts "Scan chains: [join [lmap {index length} $lengths {string cat $index ": " $length}] {, }] flops;\
   [expr {round($wire / [$block getDbUnitsPerMicron])}] um between neighbours, $gate_changes of them on\
-  different clock gates"
+  different clock gates; $spare_flops spare flops passed over"

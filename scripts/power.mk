@@ -9,6 +9,8 @@ POWER_DEF ?= $(POWER_FLOW)/txs_final.def
 POWER_SPEF ?= $(POWER_FLOW)/orfs/results/asap7/txs/base/6_final.spef
 POWER_SDC ?= constraints/txs_func.sdc
 POWER_THREADS ?= 1
+# more plusargs of every bench run, such as a speed grade's +period_ns
+POWER_PLUSARGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 
 # bench runs and their tests
@@ -44,14 +46,14 @@ $(POWER_SIM): $(POWER_SOURCES) $(POWER_RTL) $(POWER_BENCH)
 # Each test runs twice: first for its verdict and its load window, then with the dump of that window.
 POWER_ACTIVITIES = $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run).activity)
 $(POWER_ACTIVITIES): $(POWER_BUILD)/%.activity: $(POWER_SIM) scripts/vcd_activity.py
-	$(POWER_SIM) +test=$(POWER_TEST_$*) > $(POWER_BUILD)/$*_bench.log 2>&1 \
+	$(POWER_SIM) +test=$(POWER_TEST_$*) $(POWER_PLUSARGS) > $(POWER_BUILD)/$*_bench.log 2>&1 \
 	  || { tail -20 $(POWER_BUILD)/$*_bench.log; exit 1; }
 	grep -q "^BENCH PASS" $(POWER_BUILD)/$*_bench.log || { tail -20 $(POWER_BUILD)/$*_bench.log; exit 1; }
 	start=$$(awk '$$1 == "FIGURE" && $$2 == "load_start_ns" {print $$3}' $(POWER_BUILD)/$*_bench.log); \
 	end=$$(awk '$$1 == "FIGURE" && $$2 == "load_end_ns" {print $$3}' $(POWER_BUILD)/$*_bench.log); \
 	[ -n "$$start" ] && [ -n "$$end" ] || { echo "power: the $(POWER_TEST_$*) run prints no load window"; exit 1; }; \
 	echo "$*: test $(POWER_TEST_$*), window $$start to $$end ns"; \
-	$(POWER_SIM) +test=$(POWER_TEST_$*) +dump_file=$(POWER_BUILD)/$*.vcd +dump_start_ns=$$start +dump_end_ns=$$end \
+	$(POWER_SIM) +test=$(POWER_TEST_$*) $(POWER_PLUSARGS) +dump_file=$(POWER_BUILD)/$*.vcd +dump_start_ns=$$start +dump_end_ns=$$end \
 	  > $(POWER_BUILD)/$*_dump.log 2>&1 || { tail -20 $(POWER_BUILD)/$*_dump.log; exit 1; }; \
 	python3 scripts/vcd_activity.py $(POWER_BUILD)/$*.vcd --scope txs_power_tb.bench.dut \
 	  --start-ns $$start --end-ns $$end --out $@.part
