@@ -6,8 +6,8 @@ SIGNOFF_THREADS ?= 8
 # the flow scripts read the platform from the environment
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: test function eco-function layout-checks
-test: eco-function layout-checks gating
+.PHONY: test function eco-function grade-function layout-checks
+test: grade-function layout-checks gating
 
 # the layout to global placement and what is judged on it, beside the function checks under -j2;
 # the flow itself runs one step at a time, since its stages share files
@@ -22,6 +22,7 @@ include tools/sim.mk
 include tools/eco_sim.mk
 include tools/flow.mk
 include tools/eco.mk
+include tools/grade.mk
 include tools/checks.mk
 include tools/scan.mk
 include scripts/power.mk
@@ -39,6 +40,17 @@ eco-function: function
 	test -f eco/txs_eco.json || { echo "eco-function: no eco/txs_eco.json"; exit 1; }
 	test -d build/eco/src || { echo "eco-function: make eco-sources made no build/eco/src"; exit 1; }
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,faults --out build/signoff/eco_function -j $(SIGNOFF_THREADS)
+
+# The speed grade's lock and design checks on its copy, after those of release 1.1. While the
+# grade's sources are release 1.1's (no GRADE_PATCHES), the bench, mutants and faults of release
+# 1.1 stand for them; with a patch of the grade's own they run on its copy as well.
+GRADE_CONFIG = signoff/txs_1200.toml
+GRADE_FUNCTION_CHECKS = lock,design$(if $(strip $(GRADE_PATCHES)),$(comma)bench$(comma)mutants$(comma)faults)
+grade-function: eco-function
+	$(MAKE) -j1 grade-sources
+	test -f grade/txs_1200.json || { echo "grade-function: no grade/txs_1200.json"; exit 1; }
+	test -d build/grade/src || { echo "grade-function: make grade-sources made no build/grade/src"; exit 1; }
+	signoff run $(GRADE_CONFIG) --only $(GRADE_FUNCTION_CHECKS) --out build/signoff/grade_function -j $(SIGNOFF_THREADS)
 
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
@@ -76,7 +88,31 @@ readme-picture-eco:
 	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(ECO_LAYOUT)/txs_eco.def PICTURE_SPARES=1 \
 	  PICTURE_OUT=doc/txs_eco.png
 
-# Release 1.1 from a clean build: the 1.0 layout rebuilt and checked against run record r9, the
+# Release 1.2, the 1.2 GHz speed grade, from a clean build: the 1.0 layout rebuilt and checked
+# against run record r9 (its DEF is the grade's frozen start and its pins the grade's pins), the
+# grade's copy and layout, the sign-off command on signoff/txs_1200.toml with the release bars, the
+# own checks and their self-tests on the grade's layout, its power against the ratios and the
+# energy budget, the routed SLVT swap's self-test and the 1.2 hand-off views read back. Every part
+# runs, and the target fails if any part failed.
+signoff:
+	$(MAKE) -j1 final
+	$(MAKE) -j1 eco-base
+	$(MAKE) -j1 grade-sources
+	$(MAKE) -j1 grade-final
+	failed=""; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_1200 -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) -j1 grade-checks || failed="$$failed checks"; \
+	$(MAKE) -j1 grade-checks-selftest || failed="$$failed checks-selftest"; \
+	$(MAKE) -j1 grade-power || failed="$$failed power"; \
+	$(MAKE) -j1 grade-power-selftest || failed="$$failed power-selftest"; \
+	$(MAKE) -j1 grade-swap-selftest || failed="$$failed swap-selftest"; \
+	$(MAKE) -j1 grade-handoff || failed="$$failed handoff"; \
+	$(MAKE) -j1 handoff-check $(GRADE_HANDOFF_VARS) || failed="$$failed handoff-check"; \
+	$(MAKE) -j1 handoff-check-selftest $(GRADE_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff: release 1.2 passed the sign-off command, the own checks and their self-tests, the power ratios and budget, the swap's self-test and the hand-off read-back"
+
+# Release 1.1 (make signoff-1.1) from a clean build: the 1.0 layout rebuilt and checked against run record r9, the
 # ECO stage on it, the sign-off command on the ECO configuration with the release bars, the
 # stage's self-test, the project's own checks and their self-tests on the ECO layout, its power
 # against release 1.0, the reason run on 1.0, and the 1.1 hand-off views read back. Every part
@@ -90,7 +126,7 @@ ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HAN
   HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
   HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
   HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
-.PHONY: signoff signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
+.PHONY: signoff signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
 eco-checks:
 	$(MAKE) -j1 checks $(ECO_CHECKS_VARS)
 
@@ -107,7 +143,7 @@ eco-handoff:
 	$(MAKE) -j1 handoff-check $(ECO_HANDOFF_VARS)
 	$(MAKE) -j1 handoff-check-selftest $(ECO_HANDOFF_VARS)
 
-signoff:
+signoff-1.1:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-sources
 	$(MAKE) -j1 eco
@@ -122,8 +158,8 @@ signoff:
 	$(MAKE) -j1 handoff $(ECO_HANDOFF_VARS) || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check $(ECO_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(ECO_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff: release 1.1 passed the sign-off command, the ECO stage's self-test, the own checks and their self-tests, the power comparison with release 1.0 and the hand-off read-back"
+	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff-1.1: release 1.1 passed the sign-off command, the ECO stage's self-test, the own checks and their self-tests, the power comparison with release 1.0 and the hand-off read-back"
 
 # Release 1.0 as it was signed off: the whole layout, the sign-off command with the release bars,
 # the own checks, the power figures and ratios, and the hand-off views read back.
