@@ -54,12 +54,13 @@ grade-function: eco-function
 
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
-# ECO layout (make readme-picture-eco) the spare groups are drawn in a second colour as well.
+# ECO layout (make readme-picture-eco) and the speed grade's (make readme-picture-grade) the spare
+# groups are drawn in a second colour as well.
 PICTURE_DIR = build/picture
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_OUT ?= doc/txs_final.png
 PICTURE_SPARES ?=
-.PHONY: readme-picture readme-picture-eco
+.PHONY: readme-picture readme-picture-eco readme-picture-grade
 readme-picture:
 	mkdir -p $(PICTURE_DIR)
 	FLOW_DEF=$(PICTURE_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
@@ -87,6 +88,10 @@ readme-picture:
 readme-picture-eco:
 	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(ECO_LAYOUT)/txs_eco.def PICTURE_SPARES=1 \
 	  PICTURE_OUT=doc/txs_eco.png
+
+readme-picture-grade:
+	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(GRADE_FLOW)/txs_final.def PICTURE_SPARES=1 \
+	  PICTURE_OUT=doc/txs_1200.png
 
 # Release 1.2, the 1.2 GHz speed grade, from a clean build: the 1.0 layout rebuilt and checked
 # against run record r9 (its DEF is the grade's frozen start and its pins the grade's pins), the

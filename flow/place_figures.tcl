@@ -12,6 +12,8 @@ foreach macro {fakeram_256x128 fakeregfile_64x64} {
 }
 read_db $::env(FLOW_DB)
 read_sdc $::env(FLOW_SDC)
+# wire resistance and capacitance as the flow estimates them
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
 set worst inf

@@ -16,9 +16,10 @@ def edit(text, command):
 
     if kind == "pin":
         statement = re.search(rf"^\s*- {quoted} \+ NET .*?;", text, re.S | re.M).group(0)
-        y = re.search(r"PLACED \( -?\d+ (-?\d+) \)", statement).group(1)
+        # pins placed by the pin placer are PLACED, pins placed before the cells FIXED
+        status, y = re.search(r"(PLACED|FIXED) \( -?\d+ (-?\d+) \)", statement).groups()
         x, y = (right, y) if values[0] == "east" else (right // 2, 0)
-        return text.replace(statement, re.sub(r"PLACED \( -?\d+ -?\d+ \)", f"PLACED ( {x} {y} )", statement))
+        return text.replace(statement, re.sub(r"(PLACED|FIXED) \( -?\d+ -?\d+ \)", f"{status} ( {x} {y} )", statement))
 
     if kind == "tied-flop":
         # a scan flop and a tie-low cell for its clock and inputs, on the first scan flop's place
@@ -54,6 +55,13 @@ def edit(text, command):
         moved = f"{cell.group(0).split(' + ')[0]} + PLACED ( {x - units} {y + 5 * units} ) N"
         return text.replace(cell.group(0), moved)
     return component.sub(lambda m: f"{m.group(1)}{status} ( {x} {y} ) {orientation}", text, count=1)
+
+
+def spare_flops(text, command):
+    """Spare flops that the DEF holds, with the one that a tied-flop edit named spare_* adds."""
+    count = len(re.findall(r"^\s*- spare_\S+ SDFH\S+ ", text, re.M))
+    kind, name, *_ = command.split()
+    return count + (1 if kind == "tied-flop" and name.startswith("spare_") else 0)
 
 
 def run(def_file, config):
@@ -93,6 +101,8 @@ def main():
 
         # a control ends in FLOORPLAN PASS and prints the named line
         outcome, _, line = check.strip().partition(" ")
+        # {spares}: the spare flops of the DEF with the one that the edit adds
+        line = line.replace("{spares}", str(spare_flops(original, command.strip())))
         if outcome == "pass":
             ok = damaged != original and code == 0 and line in output
             passed &= ok

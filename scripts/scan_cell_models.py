@@ -6,8 +6,8 @@ import os
 import re
 import sys
 
-# The kit ships RVT models only, and the netlist also uses LVT cells of the same function.
-FLAVOURS = ("R", "L")
+# The kit ships RVT models only, and the netlists also use LVT and SLVT cells of the same function.
+FLAVOURS = ("R", "L", "SL")
 
 # A flop's output gets a small delay, so that no capture depends on the order of zero-delay events
 # along the clock tree.

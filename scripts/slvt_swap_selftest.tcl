@@ -72,10 +72,11 @@ if {$planted_slack >= $::env(TXS_HOLD_MARGIN)} {
   exit 1
 }
 
-# The routed stage with the plant: each planted cell must be given back, or the stage must fail.
+# The routed stage with the plant, behind the electrical ECO whose procedures it uses: each planted
+# cell must be given back, or the stage must fail.
 set ::env(TXS_SLVT_PLANT) $cells
 set ::env(TXS_SLVT_ALLOW_MISS) 0
-if {[catch {source $::env(TXS_ROOT)/flow/slvt_swap_routed.tcl} message]} {
+if {[catch {source $::env(TXS_ROOT)/flow/eco_route_1200.tcl} message]} {
   if {[string match "SLVT routed: the layout misses timing*" $message]} {
     puts "SLVT SELFTEST PASS: the routed stage failed with the plant: $message"
     exit 0
@@ -83,11 +84,13 @@ if {[catch {source $::env(TXS_ROOT)/flow/slvt_swap_routed.tcl} message]} {
   puts "SLVT SELFTEST FAIL: the routed stage stopped: $message"
   exit 1
 }
+# Given back means no longer SLVT: the recovery before the swap may have taken an LVT cell of the
+# path to RVT, and the guard gives a cell back to what it was when it was planted.
 set failures {}
 foreach {name master} $masters {
   set now [[[$block findInst $name] getMaster] getName]
-  if {$now ne $master} {
-    lappend failures "$name is $now, not $master"
+  if {[string match *_ASAP7_75t_SL $now]} {
+    lappend failures "$name is still $now (planted from $master)"
   }
 }
 if {[llength $failures]} {
