@@ -92,13 +92,17 @@ grade-final: grade-place
 grade-gating:
 	$(call eco_gating,$(GRADE_SRC),grade_gating)
 
-# the placed grade's figures for its run record, and the swap's lines from the flow's log
+# the placed grade's figures for its run record: the placement and sizing with RVT and LVT before
+# the recovery and the swap (3_4), then the legalized placement after them (3_place), and the
+# swap's lines from the flow's log
 .PHONY: grade-place-figures
 grade-place-figures:
-	FLOW_DB=$(GRADE_ORFS_RESULTS)/3_place.odb FLOW_SDC=constraints/txs_1200_func.sdc FLOW_VT="RVT LVT SLVT" \
-	  FLOW_HOME=$(FLOW_HOME) laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/place_figures.tcl \
-	  > $(GRADE_DIR)/place_figures.log 2>&1 || { tail -5 $(GRADE_DIR)/place_figures.log; exit 1; }
-	grep "^PLACED" $(GRADE_DIR)/place_figures.log
+	for stage in 3_4_place_resized 3_place; do \
+	  FLOW_DB=$(GRADE_ORFS_RESULTS)/$$stage.odb FLOW_SDC=constraints/txs_1200_func.sdc FLOW_VT="RVT LVT SLVT" \
+	    FLOW_HOME=$(FLOW_HOME) laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/place_figures.tcl \
+	    > $(GRADE_DIR)/place_figures_$$stage.log 2>&1 || { tail -5 $(GRADE_DIR)/place_figures_$$stage.log; exit 1; }; \
+	  echo "== $$stage"; grep "^PLACED" $(GRADE_DIR)/place_figures_$$stage.log; \
+	done
 	grep -h "^SLVT placed" $(GRADE_FLOW)/orfs/logs/asap7/txs/base/3_5_place_dp.log | grep -v " -> "
 
 # The routed SLVT swap's self-test on the grade's routed database, by laypnr through the flow's run
@@ -117,9 +121,12 @@ grade-swap-selftest:
 	[ $$status -eq 0 ] && grep -q "^SLVT SELFTEST PASS" $(SLVT_SELFTEST_DIR)/make.log \
 	  || { tail -5 $(SLVT_SELFTEST_DIR)/make.log; echo "SELFTEST FAIL"; exit 1; }
 
-# the own checks and their self-tests on the grade's routed layout
+# the own checks and their self-tests on the grade's routed layout. The outline is release 1.0's,
+# so the utilization check takes the netlist it was made from, release 1.0's synthesis (make final
+# rebuilds it); the grade's own netlist fills it to a little more, which the check's run record gives.
+GRADE_OUTLINE_NETLIST = build/flow/synth/txs.v
 GRADE_CHECKS_VARS = $(GRADE_FLOW_VARS) CHECKS_BUILD=$(GRADE_DIR)/checks CHECKS_FLOW=$(GRADE_FLOW) \
-  CHECKS_RTL="$(GRADE_RTL)" CLOCK_SDC=constraints/txs_1200_func.sdc
+  CHECKS_RTL="$(GRADE_RTL)" CLOCK_SDC=constraints/txs_1200_func.sdc CHECKS_SYNTH_NETLIST=$(GRADE_OUTLINE_NETLIST)
 .PHONY: grade-checks grade-checks-selftest grade-power grade-power-selftest grade-handoff
 grade-checks:
 	$(GRADE_FLOW_ENV) $(MAKE) -j1 checks $(GRADE_CHECKS_VARS)
