@@ -406,3 +406,83 @@ the plan before the ECO was written.
      - The stage's printed figures in run record r10 (115,679 nets held, 20 changed nets
        routed again). ``make eco-selftest`` takes the hold buffer out of 1.0's worst FF hold
        path and sees the stage fail on hold.
+
+Review of the release 1.2 speed-grade plan
+------------------------------------------
+
+The plan for release 1.2, the 1.2 GHz speed grade (``txs_1200``: release 1.1's function in a new
+layout at 833 ps, with release 1.0's outline, pins and pin order), was reviewed against the
+requirements and the released design by working concrete cases through it. Five cases failed.
+Each was fixed in the plan before the grade's flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The pin script sets only each pin's edge and the pin placer orders the pins by the
+       cells they connect to. Synthesis at 833 ps, timing-driven placement and spare groups
+       placed before placement move those cells, so residual and scan pins would land in
+       other slots, the frozen pins and pin order would fail, and the grade would not drop
+       into release 1.0's slot.
+     - Serious
+     - The grade runs no pin placer. ``flow/pins_query.tcl`` writes every signal pin of the
+       rebuilt 1.0 layout (layer and box) to a table, and ``flow/pins_fixed.tcl`` places each
+       port at that shape before the cells, FIRM, and stops on any port that the table and the
+       netlist do not share. Each scan chain is stitched by location and started at the end
+       nearer its fixed ``scan_in`` pin.
+     - The sign-off command's ``frozen`` check on ``txs_1200`` against the rebuilt 1.0 DEF:
+       ports, pins, pin order and outline kept.
+   * - G2
+     - The shared constraints held the 424, 377 and 850 ps port delays and the 943 ps reset
+       bound, so grade mode files that set only the periods would fail the command's ``sdc``
+       check on the reset bound and close the grade against 1.0's port budgets.
+     - Serious
+     - The mode file sets the port delays and the reset bound as it sets the periods:
+       424, 377, 850 and 943 ps in release 1.0's files, exactly 375, 333, 751 and 833 ps in
+       the grade's (``constraints/txs_1200_*.sdc``).
+     - The 1.0 rebuild check against run record r9 (``make eco-base``): the rebuilt netlist,
+       LEF and SPEF equal release 1.0's. The command's ``sdc`` and ``slack`` checks on
+       ``txs_1200``.
+   * - G3
+     - The plan put SLVT's cost in leakage. At TT an SLVT cell takes 1.2 to 1.5 times LVT's
+       energy a transition, and release 1.1's netlist at 833 ps already draws about 98.9 mW
+       of the 103.8 mW budget, so a swap judged by the idle figure could spend the whole
+       full-load budget unseen.
+     - Serious
+     - The swap prints, each round, the cells it changed, the SLVT share and the standard-cell
+       power at full load at TT from the workload run's activity, and stops before 27% of the
+       logic cells (one point under the limit for what the tree and repairs add) or 103.8 mW;
+       a round that passes the power bar is given back. The grade's power run judges the
+       full-load figure against 103.8 mW (``scripts/power_budget.py``).
+     - The swap's printed lines in run record r11; ``make grade-power`` with the budget check
+       and its self-test, in the release run.
+   * - G4
+     - Spare groups present before the scan stitch hold scan flops whose clocks are tied, and
+       the stitch stopped on a scan flop without a clock, so the first grade run would end at
+       placement.
+     - Moderate
+     - The stitch passes over ``spare_*`` flops by name and prints how many. The spare groups
+       (``flow/spare_groups.tcl``) go in after the taps, fixed, on no clock tree or chain.
+       Release 1.0 has no spares, and its rebuild equals run r9's.
+     - The grade's placement with 51 groups of 12 cells and the stitch's line "51 spare flops
+       passed over"; the own scan and gated-flop checks printing the 51 exempted flops.
+   * - G5
+     - A swap on the routed database after the last hold repair shortens every hold path
+       through a swapped launch flop or gate (a planted launch flop and its path went from
+       +9.6 ps to -9.3 ps at FF), and a script that only prints what it changed would leave
+       hold failing at sign-off.
+     - Moderate
+     - The routed swap (``flow/slvt_swap_routed.tcl``) runs behind release 1.0's routing ECO
+       and under its guard: hold at FF with extracted wires through every swapped cell, any
+       swap that leaves less than the 10 ps margin given back, and the stage fails if the
+       layout then misses setup or hold. The clock tree's cells are LVT, chosen in the tree
+       step's buffer list before hold repair, and no swap touches a cell that drives the
+       clock network.
+     - ``make grade-swap-selftest``: the cells of the worst FF hold path planted as SLVT are
+       given back, or the stage fails. The command's hold check at FF on ``txs_1200``.

@@ -662,3 +662,90 @@ The targets of release 1.1 are those of 1.0 with no margin given back: setup and
 2 ps of 1.0's sign-off figures, clock insertion and skew within 2 ps, the three power figures
 within 1% or lower, no queue gated clock edge with a beat held after the unit has drained,
 and standard-cell power within the idle bound in that case.
+
+Release 1.2: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2 (``txs_1200``) is a faster grade of the same block for the transcoder's faster
+part: release 1.1's function in a new layout closed at 833 ps (``clk``) and 1666 ps
+(``axi_clk``), in release 1.0's outline with its pins at the same layers, shapes and places and
+in the same order, so that it drops into the same slot. Releases 1.0 and 1.1 stay as they are
+and keep rebuilding exactly.
+
+Sources and constraints. The grade's sources are a copy of ``rtl/``, ``tb/``, ``model/`` and the
+interface specification with release 1.1's patch applied (``make grade-sources``), with a design
+description of their own at the grade's clocks (``grade/txs_1200.json``). The shared timing
+constraints take the port delays and the reset bound from the mode file, as they take the
+periods; the grade's mode files (``constraints/txs_1200_*.sdc``) set exactly the specification's
+figures, and release 1.0's keep its own.
+
+.. list-table:: Budgets of the grade at SS
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 at 943 ps
+     - Grade at 833 ps
+   * - Stage logic (period - 28 ps uncertainty - 80 ps flop - 5% derate)
+     - about 790 ps
+     - about 683 ps
+   * - Residual input and ``resid_ready`` (external delay)
+     - 424 ps
+     - 375 ps
+   * - Result port (external delay)
+     - 377 ps
+     - 333 ps
+   * - AXI4-Lite, each way (external delay on the 2x clock)
+     - 850 ps
+     - 751 ps
+   * - Reset inputs' bound to their first flop
+     - 943 ps
+     - 833 ps
+   * - Clock insertion and skew
+     - at most 350 ps and 80 ps
+     - at most 350 ps and 80 ps
+
+Layout. The grade's flow configuration (``flow/config_1200.mk``) includes release 1.0's and
+changes only what the grade needs, in files of its own, with its own results folder under
+``build/grade``: the grade's layout mode file; the floorplan, macro, grid, clock-trunk, H-tree,
+scan and routing scripts of 1.0 as they are; no pin placer, but a table of the rebuilt 1.0
+layout's pins placed before the cells (``flow/pins_query.tcl``, ``flow/pins_fixed.tcl``); the
+scan chains stitched after a first placement, each started at the end nearer its fixed
+``scan_in`` pin; and release 1.1's spare groups, one group of 12 cells in each tile of about 25
+by 25 um (51 groups), fixed after the taps, on no clock tree or chain.
+
+Threshold voltages, in this order, each judged at placement before routing:
+
+1. Synthesis at 833 ps with RVT and LVT and release 1.0's 60 ps of synthesis margin. A
+   synthesis with 30 ps (run record r11) came out 1,100 cells smaller but drew 3.6 mW more at
+   full load after routing, as placement then took LVT and SLVT for what synthesis had left.
+2. Placement and sizing with RVT and LVT. SLVT views are loaded for the swaps but barred from
+   every repair of the flow, the floorplan step's too, which runs before the flow reads its list
+   of barred cells.
+3. Size recovery after detailed placement: cells with setup slack to spare at SS (50 ps and
+   more, in steps from 150 ps down) take the next smaller drive of their family, and go back
+   below 10 ps.
+4. The SLVT swap on the placed database: the cells of the worst path to each endpoint that
+   still misses at SS take their SLVT twin, round by round; each round prints the cells, the
+   SLVT share of the logic cells and the standard-cell power at full load at TT from the
+   workload run's activity, and the swap stops before 27% of the cells or 103.8 mW.
+5. The clock tree's flavour is chosen while it is built: LVT buffers and clock gates, as in
+   release 1.0, since RVT would add about a fifth to an insertion that is already within
+   10 ps of the 350 ps limit at the latest macro pin; hold repair follows the tree.
+6. After routing, behind release 1.0's electrical ECO: threshold recovery, LVT cells off the
+   clock network with 25 ps or more of setup slack at SS to RVT, in steps from 200 ps down,
+   with the same give-back below 10 ps; then the SLVT swap of what still misses, under the
+   hold guard at FF with extracted wires; the stage fails if the layout then misses setup or
+   hold.
+
+A retiming change of the RTL is due only when the SLVT share or the energy budget runs out with
+paths still failing. Neither happened: the placed swap closed the placement with 619 SLVT cells
+(0.6%), and the routed layout met setup with 147 SLVT cells left (0.14%), the others having been
+resized by the tree and routing repairs. No retiming patch exists.
+
+Power. The grade's budget is energy per block: standard cells at full load at TT with the
+grade's clock at most 103.8 mW (release 1.1's 87.34 mW times 943/833, plus 5%). The first
+routed layout of the grade drew 104.73 mW, 4.6 mW of it above the clock ratio in the
+combinational logic, where the faster netlist holds more LVT cells and larger drives. The size
+recovery at placement and the threshold recovery after routing bring it under the budget
+(run record r11); idle and quarter load stay within 15% and 40% of full load, and the SLVT
+share stays far below 28%.
