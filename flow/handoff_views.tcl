@@ -10,7 +10,7 @@ set out $::env(HANDOFF_DIR)
 
 # kit views at the corner
 foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-  foreach flavour {RVT LVT} {
+  foreach flavour {RVT LVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${release}.lib*]
   }
 }
