@@ -194,11 +194,12 @@ HANDOFF_DEF ?= $(CHECKS_FLOW)/txs_final.def
 HANDOFF_CHECK_SPEF ?= $(HANDOFF_DIR)/txs.spef
 HANDOFF_ROUTED ?= $(HANDOFF_CHECK)/routed
 HANDOFF_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_DIFFERENCES ?= tests/cases/handoff_differences.txt
 HANDOFF_CHECK_RUN = python3 scripts/handoff_check.py --routed $(HANDOFF_ROUTED) --def-file $(HANDOFF_DEF) \
   --spef $(HANDOFF_CHECK_SPEF) \
   --tech-lef $(HANDOFF_LEFS)/asap7_tech_1x_201209.lef \
   --cell-lef $(wildcard $(HANDOFF_LEFS)/asap7sc7p5t_28_*_1x_*.lef) $(HANDOFF_LEFS)/fakeram_256x128.lef \
-  $(HANDOFF_LEFS)/fakeregfile_64x64.lef --differences tests/cases/handoff_differences.txt
+  $(HANDOFF_LEFS)/fakeregfile_64x64.lef --differences $(HANDOFF_DIFFERENCES)
 .PHONY: handoff-check handoff-check-selftest
 handoff-check:
 	@test -f $(HANDOFF_DIR)/MANIFEST.txt || { echo "HANDOFF CHECK FAIL: no $(HANDOFF_DIR)/MANIFEST.txt, make handoff first"; exit 1; }

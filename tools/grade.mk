@@ -150,7 +150,7 @@ GRADE_HANDOFF_VARS = HANDOFF_RELEASE=1.2 HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOF
   HANDOFF_SPEF=$(GRADE_ORFS_RESULTS)/6_final.spef HANDOFF_GDS=$(GRADE_ORFS_RESULTS)/6_final.gds \
   HANDOFF_NETLIST=$(GRADE_ORFS_RESULTS)/6_final.v HANDOFF_SPARES=$(GRADE_DIR)/spare_cells.txt \
   HANDOFF_FLOW_COMMIT=$(GRADE_FLOW)/final_commit.txt HANDOFF_DEF=$(GRADE_FLOW)/txs_final.def \
-  HANDOFF_SDC_PREFIX=constraints/txs_1200_
+  HANDOFF_SDC_PREFIX=constraints/txs_1200_ HANDOFF_DIFFERENCES=tests/cases/handoff_differences_1200.txt
 GRADE_SPARE_DB ?= $(GRADE_ORFS_RESULTS)/6_final.odb
 $(GRADE_DIR)/spare_cells.txt: $(GRADE_SPARE_DB) flow/spare_list.tcl
 	FLOW_DB=$(GRADE_SPARE_DB) FLOW_SPARE_LIST=$@.part laypnr -exit -no_splash flow/spare_list.tcl \
