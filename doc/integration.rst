@@ -16,6 +16,9 @@ net that the change did not touch are those of release 1.0. The port behaviour i
 apart from the clock gating, which the patched interface specification of release 1.1 states
 in its section Clock gating at idle.
 
+Release 1.2, the 1.2 GHz speed grade, is described in its own section at the end of these
+notes, with how it differs from release 1.1.
+
 Views
 -----
 
@@ -316,3 +319,71 @@ Known weaknesses
   limits.
 - The scan chains were flushed in a simulation without delays, which checks each chain's
   length, continuity, inversion, clocking and scan enable but not the order of the flops.
+
+Release 1.2: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2 (``txs_1200``) is a faster grade of release 1.1 for the transcoder's faster part:
+``clk`` at 833 ps (1.2005 GHz) and ``axi_clk`` at 1666 ps, divided by two outside the block with
+rising edges aligned, and scan shift at 10 ns. Its function, ports, registers, and the interface
+specification's behaviour are those of release 1.1, and its abstract is release 1.0's: the same
+outline (236.412 um by 147.960 um), every signal pin at the same layer, shape and place and in
+the same order, the supply pins on M9 as in release 1.0. It drops into the slot that the chip's
+floorplan gives release 1.0 or 1.1. Its cells, clock tree and wiring are a new layout.
+
+How it differs from release 1.1 at the chip:
+
+- Port budgets keep their share of the period: 375 ps outside on the residual port, 333 ps on
+  the result port and 751 ps each way on AXI4-Lite, and the reset inputs' bound is 833 ps; the
+  chip must meet these in place of release 1.1's 424, 377, 850 and 943 ps.
+- The grade's views (the same set as release 1.1's, from the grade's routed database) replace
+  release 1.1's; the LEF is release 1.0's abstract in pins and outline, with the grade's
+  obstructions.
+- The spare groups are those of release 1.1 in number, cells and tiles (51 groups of 12 RVT
+  cells), in places of the grade's own placement, listed in ``txs_spare_cells.txt``.
+- About 0.1% of the cells are SLVT and a quarter LVT; see Power below for what that costs.
+
+Port timing of the grade at SS and FF, timed without a port driver as its Liberty views are,
+against the grade's budgets (run record r13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``resid_*``
+     - 46.9 (``resid_ready``'s view 6.0 ps lower)
+     - 5.5
+   * - ``result_*``
+     - 39.2
+     - 34.8
+   * - ``s_axi_*``
+     - 64.9
+     - 8.0
+   * - ``scan_*``
+     - 125.5
+     - 14.1
+
+The views were read back against the routed layout as for release 1.1: every judged port
+within 5 ps of the routed layout's own timing, but ``resid_ready``'s setup at SS (view 6.0 ps
+lower) and ``s_axi_araddr[5]``'s hold at SS (view 5.8 ps lower), where the view follows the
+router's timer on one OA331 and one AO221 cell; both differences are on the pessimistic side.
+The residual inputs' hold at FF is the tightest port figure: a source that drives them with
+sharper edges than a ``BUFx4_ASAP7_75t_L`` through a short wire must check their hold with the
+FF model.
+
+Clocks. The grade's trees are built like release 1.0's, of LVT buffers and clock gates, to the
+same targets: insertion at most 350 ps and skew at most 80 ps at every corner. At SS the mean
+insertion of ``clk``'s registers is 325.1 ps and the latest macro clock pin 343.4 ps (an
+estimate from the macros' typical views), so the pipe's spine sees about the same latency as
+with release 1.1.
+
+Power. At 833 ps the block draws more per second, but about the same per block: standard cells
+at full load 102.74 mW at TT (release 1.1: 87.34 mW at 943 ps, 98.9 mW scaled to 833 ps; the
+grade's budget is 103.8 mW), quarter load 24.05 mW and idle 0.83 mW, so idle is 0.8% and quarter
+load 23.4% of full load, as in release 1.1. The supply network and its drop limit are release
+1.0's; the grade's static drop stays within 3% per rail.
+
+Release 1.2's figures come from run record r13 (``make signoff`` from a fresh clone); the
+targets and their results are in the README.
