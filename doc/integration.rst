@@ -375,9 +375,11 @@ FF model.
 
 Clocks. The grade's trees are built like release 1.0's, of LVT buffers and clock gates, to the
 same targets: insertion at most 350 ps and skew at most 80 ps at every corner. At SS the mean
-insertion of ``clk``'s registers is 325.1 ps and the latest macro clock pin 343.4 ps (an
-estimate from the macros' typical views), so the pipe's spine sees about the same latency as
-with release 1.1.
+insertion of ``clk``'s registers is 325.1 ps, the latest register is clocked at 343.4 ps and the
+latest macro clock pin at 340.0 ps (an estimate from the macros' typical views), against 330.3 and
+334.9 ps in release 1.1; the sign-off command's mean latency is 318.4 ps against 311.2 ps. The
+pipe's spine sees about 7 ps more latency than with release 1.1, and the grade keeps only
+6.6 ps of the 350 ps limit at its latest register.
 
 Power. At 833 ps the block draws more per second, but about the same per block: standard cells
 at full load 102.74 mW at TT (release 1.1: 87.34 mW at 943 ps, 98.9 mW scaled to 833 ps; the

@@ -729,8 +729,9 @@ Threshold voltages, in this order, each judged at placement before routing:
    SLVT share of the logic cells and the standard-cell power at full load at TT from the
    workload run's activity, and the swap stops before 27% of the cells or 103.8 mW.
 5. The clock tree's flavour is chosen while it is built: LVT buffers and clock gates, as in
-   release 1.0, since RVT would add about a fifth to an insertion that is already within
-   10 ps of the 350 ps limit at the latest macro pin; hold repair follows the tree.
+   release 1.0, since RVT would add about a fifth to an insertion that ends within 7 ps of the
+   350 ps limit at the latest register (343.4 ps at SS, run record r13); hold repair follows
+   the tree.
 6. After routing, behind release 1.0's electrical ECO: threshold recovery, LVT cells off the
    clock network with 25 ps or more of setup slack at SS to RVT, in steps from 200 ps down,
    with the same give-back below 10 ps; then the SLVT swap of what still misses, under the

@@ -140,3 +140,36 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 107,267 placed
      - 15,207 placed
      - r10_release
+   * - r11, first placement
+     - 257e765
+     - release 1.2: the grade's first placements at 833 ps, with the swap and the recoveries, and the routed runs that set the synthesis margin and the recoveries
+     - -19.9 before the swap, -2.0 after (ideal clocks)
+     - -244.6 before, -2.2 after
+     - +9.6 (flow's estimate, routed)
+     - 0
+     - 0
+     - 102,699 placed before the tree, 96,787 synthesized
+     - 17,168 synthesized
+     - r11_grade_first_placement
+   * - r12
+     - 7b6fdca
+     - release 1.1 again: make signoff-1.1 from a fresh clone after release 1.2 changed shared files, SIGNOFF PASS and every part passed, same layout as r10
+     - +22.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 107,267 placed
+     - 15,207 placed
+     - r12_release_1_1_again
+   * - r13
+     - b9723de
+     - release 1.2: clean make signoff of the 1.2 GHz grade with the release bars, SIGNOFF PASS, own checks, power budget, swap self-test and hand-off read-back pass
+     - +12.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 107,923 placed
+     - 15,528 placed
+     - r13_grade_release

@@ -6,34 +6,43 @@ ADST_ADST, each 8x8 quadrant and each 4x4 block with DCT_DCT, ADST_DCT, DCT_ADST
 ADST_ADST. Each candidate is transformed rows first, quantized with the frame's DC and AC steps,
 priced in 1/512 bit from a cost table that firmware loads over AXI4-Lite, and the tree of least
 distortion plus lambda times rate is returned on a 96-bit result port with the kernel of every
-leaf. It is built as one flat ASAP7 macro at 943 ps with two SRAMs and five register files, and
-most of its clock is gated off when it is idle.
+leaf. It is built as one flat ASAP7 macro with two SRAMs and five register files, at 943 ps
+(releases 1.0 and 1.1) and at 833 ps (release 1.2, the 1.2 GHz speed grade), and most of its
+clock is gated off when it is idle.
 
-![ECO layout of release 1.1](doc/txs_eco.png)
+![Layout of release 1.2, the 1.2 GHz speed grade](doc/txs_1200.png)
 
-The routed layout of release 1.1: the queue SRAMs in the northwest, the transpose register files
-at the centre and the node-cost file in the northeast, standard cells in grey, the M8 and M9
-power mesh half transparent, the clock trunks and H-trees of `clk` and `axi_clk` in yellow,
-entering at the southwest corner, and the 51 spare groups of the ECO in magenta. Residual pins
-are on the west edge, result pins on the east and AXI4-Lite and scan on the south.
-`make readme-picture-eco` draws it from the ECO layout's DEF.
+The routed layout of release 1.2, the 1.2 GHz speed grade: the queue SRAMs in the northwest,
+the transpose register files at the centre and the node-cost file in the northeast, standard
+cells in grey, the M8 and M9 power mesh half transparent, the clock trunks and H-trees of `clk`
+and `axi_clk` in yellow, entering at the southwest corner, and the 51 spare groups in magenta.
+Residual pins are on the west edge, result pins on the east and AXI4-Lite and scan on the
+south, at release 1.0's places. `make readme-picture-grade` draws it from the grade's DEF;
+release 1.1's layout is in [doc/txs_eco.png](doc/txs_eco.png).
 
-**Release 1.1, SIGNOFF PASS.** Release 1.1 is commit 70add3c, release 1.0 changed by a
-functional ECO on its routed layout: the queue's unit clock gate opens only on an accepted beat
-(`resid_valid & resid_ready`), so a source that holds a beat while the queue cannot take it no
-longer keeps the queue's clocks running, and 51 groups of spare cells are in place for later
-metal-only changes. `make signoff` from a fresh clone of that commit (run r10) rebuilt the 1.0
-layout, checked its netlist, LEF and SPEF against release 1.0's checksums, ran the ECO stage on
-it, and the sign-off command passed every check of the ECO configuration (`signoff/txs_eco.toml`)
-with the release bars; the project's own checks, their self-tests, the power comparison with
-release 1.0 and the read-back of the 1.1 hand-off views all passed. Every port, pin, the outline,
-the placement of every 1.0 cell, the clock tree and the wiring of all but the 20 nets that the
-change touched are those of release 1.0. The commits after 70add3c change only documents and
-run records.
+**Release 1.2, the 1.2 GHz speed grade (`txs_1200`), SIGNOFF PASS.** Release 1.2 is commit
+b9723de: release 1.1's function in a new layout closed at 833 ps (`clk`) and 1666 ps
+(`axi_clk`), in release 1.0's outline with every pin at the same layer, shape and place and in
+the same order, so that it drops into the same slot of the transcoder's floorplan. `make
+signoff` from a fresh clone of that commit (run r13) rebuilt the 1.0 layout and checked it
+against release 1.0's checksums, built the grade's copy and layout, and the sign-off command
+passed every check of `signoff/txs_1200.toml` with the release bars, its `frozen` check keeping
+the rebuilt 1.0 layout's ports, pins, pin order and outline; the project's own checks and their
+self-tests on the grade's layout, its power against the ratios and the energy budget, the SLVT
+swap's self-test and the read-back of the 1.2 hand-off views all passed, in 88 minutes. No
+retiming was needed and no item is pending. The commits after b9723de change only documents
+and run records.
 
-**Release 1.0** is commit 14dc256 (tag v1.0), signed off by `make signoff` from a fresh clone in
-run r9. Its RTL, testbench and flow scripts are unchanged in this repository, so `make final`
-rebuilds its layout exactly; `make signoff-1.0` repeats its sign-off.
+**Release 1.1** is commit 70add3c, release 1.0 changed by a functional ECO on its
+routed layout: the queue's unit clock gate opens only on an accepted beat (`resid_valid &
+resid_ready`), and 51 groups of spare cells are in place for later metal-only changes. It was
+signed off by `make signoff` from a fresh clone in run r10; release 1.2 changed files that its
+build reads, so `make signoff-1.1` ran again from a fresh clone of commit 7b6fdca (run r12) and
+passed every part with the same layout and figures.
+
+**Release 1.0** is commit 14dc256, signed off by `make signoff` from a fresh clone in
+run r9. `make final` rebuilds its layout exactly (its netlist, LEF and SPEF equal run r9's in
+runs r12 and r13), and `make signoff-1.0` repeats its sign-off.
 
 ## RTL freeze
 
@@ -43,36 +52,41 @@ and is fixed in `flow/config.mk`; the design plan, section Floorplan, gives the 
 From here on an RTL change needs a reason from a report, a review or a failing test. Release
 1.1's one change, the queue gate's accept term, is a patch in `eco/` that make applies to a
 copy, and its reason is run record r10, reason: a beat held on release 1.0's port kept the
-queue's clock running.
+queue's clock running. Release 1.2 uses release 1.1's sources unchanged: `make grade-sources`
+applies the same patch to a copy under `build/grade`, and no retiming patch exists.
 
 ## Targets and results
 
-Figures come from run r10 (`make signoff` from a fresh clone of commit 70add3c, release
-1.1); the column for release 1.0 is run r9. The run records are in `runs/`.
+Figures of release 1.2 come from run r13 (`make signoff` from a fresh clone of commit
+b9723de), those of release 1.1 from run r10 (commit 70add3c, repeated in run r12) and those
+of release 1.0 from run r9. The run records are in `runs/`. Release 1.2's specification is
+release 1.0's at 833 and 1666 ps, with port budgets and the reset bound at the same share of the
+period, an energy budget at full load, and release 1.0's outline and pins.
 
-| Target | Specification | Release 1.1 (r10) | Release 1.0 (r9) | From |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps, setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +22.6 ps over both modes and all corners | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
-| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
-| AXI4-Lite clock | 1886 ps, synchronous with clk | met in the same run | met | sign-off `slack` |
-| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | sign-off `corners` |
-| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps | met; port registers within 17 ps of the mean arrival | the same | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 311.2 ps mean (sign-off); at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
-| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 41.5 ps (sign-off); 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
-| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
-| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0 | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make eco-power`, `make power` |
-| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make eco-gating`, `make eco-power`, `make eco-reason` |
-| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | 14 drain points | `make eco-gating`, `make gating` |
-| SLVT cells | at most 28% | 0% (RVT and LVT only) | 0% | `make vt-share` |
-| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
-| Block interval | at most 384 cycles | 320 cycles | 320 cycles | bench, `test=workload` |
-| Result latency | at most 512 cycles | 408 cycles | 408 cycles | bench, every run |
-| Results | bit-exact against the model | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists | ten runs | sign-off `bench`, `gatesim` |
-| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
-| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2 | die 236.412 x 147.960 um (34,979.5 um2), 52.3% cell utilization with the spares | 52.0% | sign-off goal `die_area_um2`, `make utilization` |
-| ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 with the spare list | written and read back: every port within 5 ps of the routed block or explained, LEF as the layout | the same, without the spare list | `make eco-handoff` |
-| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
+| Target | Specification | Release 1.2 (r13) | Release 1.1 (r10) | Release 1.0 (r9) | From |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 943 ps (1.0, 1.1) or 833 ps (1.2), setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +12.6 ps over both modes and all corners | +22.6 ps | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
+| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +7.6 ps | +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
+| AXI4-Lite clock | 1886 ps (1.0, 1.1) or 1666 ps (1.2), synchronous with clk | met in the same run | met | met | sign-off `slack` |
+| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | sign-off `corners` |
+| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps, resets 943 ps; 1.2: 375, 333, 751 and 833 ps | met; port registers within 16 ps of the mean arrival | met, within 17 ps | the same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 318.4 ps mean (sign-off); at SS the latest register at 343.4 ps (clk) and 336.1 ps (axi_clk), the latest macro clock pin at 340.0 ps (estimate) | 311.2 ps; at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
+| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 38.1 ps (sign-off); 40.1 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
+| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
+| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0; 1.2 at most 103.8 mW at full load (87.34 mW x 943/833 + 5%) | full 102.74 mW (139.69), quarter 24.05 mW (33.79), idle 0.83 mW (1.73); idle 0.8%, quarter 23.4%; 1.06 mW under the energy budget | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make grade-power`, `make eco-power`, `make power` |
+| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | 0 edges in all three cases on the grade's copy (power of the held window not measured on the grade's layout) | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make grade-gating`, `make eco-gating`, `make eco-power`, `make eco-reason` |
+| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | the same | 14 drain points | `make grade-gating`, `make eco-gating`, `make gating` |
+| SLVT cells | at most 28% | 0.14% (147 of 107,923 cells; 28,252 LVT) | 0% (RVT and LVT only) | 0% | `make vt-share` |
+| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.64% | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
+| Block interval | at most 384 cycles | 320 cycles | 320 cycles | 320 cycles | bench, `test=workload` |
+| Result latency | at most 512 cycles | 408 cycles | 408 cycles | 408 cycles | bench, every run |
+| Results | bit-exact against the model | all eleven runs pass on the grade's copy and both netlists, the bench's clock at 833 ps | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists | ten runs | sign-off `bench`, `gatesim` |
+| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
+| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2; 1.2: release 1.0's outline, pins and pin order | release 1.0's: die 236.412 x 147.960 um (34,979.5 um2), every port, pin shape and place and the pin order kept; 53.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (54.7% of the grade's own) | die 34,979.5 um2, 52.3% cell utilization with the spares | 52.0% | sign-off `frozen` (1.2) and goal `die_area_um2`, `make utilization` |
+| ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | (a new layout) | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
+| Spare cells | release 1.1's groups, one a 25 x 25 um tile, fixed, off the tree and chains | 51 groups of 12 cells (612), placed before the cells, 51 spare flops passed over by the stitch and exempted by the checks | 51 groups of 12 | none | `make grade-final`, `make check-floorplan`, `make gated-flops` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 and 1.2 with the spare list | written and read back: every port within 5 ps of the routed block or explained (2 explained), LEF as the layout | written and read back | the same, without the spare list | `make grade-handoff`, `make eco-handoff` |
+| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 96,780 after synthesis, 107,923 placed, 612 of them spares | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
 
 The core is 33,338 um2 and the die 34,980 um2. The design is about twice the specification's
 estimate, because the two transforms each take a beat of any size and kernel every cycle; the
@@ -81,18 +95,32 @@ cells and flops. This is a corrected estimate, not a miss.
 
 ## What is closed and what is open
 
-Closed: release 1.0 as signed off in run r9, and release 1.1: the patch of the RTL, testbench
-and interface specification in `eco/`, the ECO stage with its rebuild check, cone, spare groups,
-held routing and verdict, the ECO's sign-off configuration with its own design description,
-faults, frozen table and goals, the own checks and hand-off on the ECO layout, and the five
-cases of the review of the release 1.1 ECO plan (design review, section Review of the release
-1.1 ECO plan).
+Closed: release 1.0 as signed off in run r9; release 1.1 as signed off in run r10 and again in
+run r12; and release 1.2, the 1.2 GHz speed grade: the mode files with the grade's port budgets
+and reset bound, the flow configuration with pins placed from release 1.0's layout, spare groups,
+scan chains stitched to the fixed pins, size and threshold recovery and the SLVT swaps with
+their budgets and hold guard, the grade's sign-off configuration with its design description,
+frozen table, goals and faults, the own checks, power with the energy budget, the swap's
+self-test and the hand-off on the grade's layout, and the five cases of the review of the
+release 1.2 speed-grade plan (design review, section Review of the release 1.2 speed-grade
+plan).
 
 Open: nothing. No item is pending, so `signoff/pending` does not exist at this commit.
 
 Weaknesses found along the way and left as they are:
 
-- the mutation check of the ECO configuration leaves five survivors. One holds a quantizer
+- the grade closes with little margin: setup +12.6 ps at SS and hold +7.6 ps at FF at 833 ps,
+  standard cells at full load 102.74 mW against the 103.8 mW budget, and clock insertion at
+  SS 343.4 ps at the latest register against 350 ps, measured without the 5% OCV derate. The
+  residual inputs' hold at FF, timed without a port driver as the views are, leaves 5.5 ps;
+- the grade's SLVT swap has almost nothing left to do: the placed swap took 619 cells to SLVT,
+  the tree and routing repairs later resized most of them (147 remain), and the routed swap
+  found no failing path. Its hold guard is exercised only by its self-test, which plants an
+  SLVT launch flop and gate on the worst FF hold path;
+- the grade's own synthesized netlist fills release 1.0's outline to 54.7% starting
+  utilization; the utilization check judges the outline against release 1.0's netlist, from
+  which it was made (53.9%);
+- the mutation checks of the ECO and grade configurations leave the same five survivors. One holds a quantizer
   lane's stage gate enable high; it changes no port, and the command's bench may only use the
   ports, so the project's clock-gating bench catches it instead, which the command's `faults`
   check confirms. One drops the `meta_strobe` term from the queue's unit enable, which changes
@@ -135,45 +163,52 @@ It runs the sign-off command on the locked limits, the design description, the t
 its coverage, its mutants and the planted faults (the two held-high clock-gate enables against
 the clock-gating bench), then the same checks but coverage on release 1.1's patched copy
 (`make eco-function`, configured in `signoff/txs_eco.toml`, with the held run and the fault
-that reverts the accept term), the model self-test, the clock-gating bench, synthesis and
-placement, the early sign-off check on the placed DEF, equivalence of the placed netlist with
-the RTL, and the project's own checks on the placed layout with their self-tests (floorplan and
-scan plan, utilization, the four-state reset simulation, the gated-flop and SLVT shares, the
-power ratio script).
+that reverts the accept term), the lock and design checks of the speed grade's configuration
+(`make grade-function`, `signoff/txs_1200.toml`; its sources are release 1.1's, whose bench,
+mutants and faults stand for them, and a retiming patch of the grade would add those checks on
+its copy), the model self-test, the clock-gating bench, synthesis and placement, the early
+sign-off check on the placed DEF, equivalence of the placed netlist with the RTL, and the
+project's own checks on the placed layout with their self-tests (floorplan and scan plan,
+utilization, the four-state reset simulation, the gated-flop and SLVT shares, the power ratio
+script).
 
-`make signoff` builds and judges release 1.1 from a clean build: the 1.0 layout (`make final`),
-the patched copies (`make eco-sources`), the ECO stage (`make eco`: `eco-base` checks the
-rebuilt netlist, LEF and SPEF against run record r9, `eco-synth` synthesizes the patched RTL,
-`eco-layout` places and routes the change and judges it), the sign-off command on
-`signoff/txs_eco.toml` with the release bars, the own checks and their self-tests on the ECO
-layout (`make eco-checks eco-checks-selftest`), its power against release 1.0 (`make
-eco-power`), the stage's self-test (`make eco-selftest`), the reason run on 1.0 (`make
-eco-reason`) and the 1.1 hand-off views with their read-back (`make eco-handoff`); every part
-runs, and the target names the parts that failed. `make signoff-1.0` repeats release 1.0's
-sign-off on the rebuilt 1.0 layout.
+`make signoff` builds and judges release 1.2 from a clean build: the 1.0 layout (`make final`)
+and its check against run record r9 (`make eco-base`), the grade's copy (`make grade-sources`),
+its pin table from the rebuilt 1.0 layout, bench activity at 833 ps, synthesis and layout
+(`make grade-final`), the sign-off command on `signoff/txs_1200.toml` with the release bars,
+the own checks and their self-tests on the grade's layout (`make grade-checks
+grade-checks-selftest`), its power with the ratios and the energy budget and that check's
+self-test (`make grade-power grade-power-selftest`), the routed SLVT swap's self-test (`make
+grade-swap-selftest`), and the 1.2 hand-off views with their read-back (`make grade-handoff`,
+then `handoff-check` and `handoff-check-selftest` on them); every part runs, and the target
+names the parts that failed. `make signoff-1.1` repeats release 1.1's sign-off (the 1.0 layout,
+the ECO stage, the command on `signoff/txs_eco.toml`, its own checks, power, self-tests, reason
+run and hand-off), and `make signoff-1.0` release 1.0's on the rebuilt 1.0 layout.
 
 Other targets: `make bench`, `make units` and `make gating` (simulation), `make eco-bench`,
 `make eco-gating` and `make eco-gating-base` (the patched benches, the last on the 1.0 RTL),
-`make synth`, `make floorplan`, `make place`, `make early`, `make equiv`, `make final` (clock
-tree, routing with its ECO stage, GDS), `make checks` and `make checks-selftest` (the own checks
-on the final 1.0 layout), `make power`, `make handoff`, `make handoff-check` and
-`make handoff-check-selftest` (release 1.0's views), `make readme-picture` and
-`make readme-picture-eco`.
+`make grade-gating` (the clock-gating bench on the grade's copy), `make synth`, `make
+floorplan`, `make place`, `make early`, `make equiv`, `make final` (clock tree, routing with its
+ECO stage, GDS), `make grade-place` and `make grade-place-figures` (the grade to placement, and
+its figures before and after the swap), `make checks` and `make checks-selftest` (the own checks
+on the final 1.0 layout), `make power`, `make handoff`, `make handoff-check` and `make
+handoff-check-selftest` (release 1.0's views), `make readme-picture`, `make
+readme-picture-eco` and `make readme-picture-grade`.
 
 The project needs these installed tools:
 
-- `signoff`, the project's sign-off command, configured in `signoff/txs.toml` (release 1.0) and
-  `signoff/txs_eco.toml` (release 1.1);
+- `signoff`, the project's sign-off command, configured in `signoff/txs.toml` (release 1.0),
+  `signoff/txs_eco.toml` (release 1.1) and `signoff/txs_1200.toml` (release 1.2);
 - the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   with their versions and the step each runs;
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3,
   GNU patch and ImageMagick.
 
-Build products go to `build/`, which starts empty. From a fresh clone of commit 2b1ebdb, with
-an empty home folder, `.ci/run` and its landing test took 15 minutes on 15 cores while a
-release run shared the machine (the landing test is unchanged at 70add3c), and
-`make signoff` from a fresh clone of commit 70add3c took 88 minutes (run
-r10).
+Build products go to `build/`, which starts empty. From a fresh clone of commit b9723de,
+with an empty home folder, `.ci/run` and its landing test took 13 minutes on 15 cores
+while a release run shared the machine, and `make signoff` from a fresh clone of commit
+b9723de took 88 minutes (run r13); `make signoff-1.1` from a fresh clone
+of commit 7b6fdca took 104 minutes (run r12).
 
 ## Layout of the repository
 
@@ -184,8 +219,9 @@ r10).
 | `model/` | reference model package and its self-test |
 | `tb/` | top testbench, clock-gating bench, four-state reset bench, unit benches, macro and cell models |
 | `eco/` | release 1.1's patch of the RTL, testbench and interface specification, and its design description |
+| `grade/` | the design description of release 1.2, the 1.2 GHz speed grade |
 | `tests/` | inputs of the project's own checks, and the planted faults of the sign-off command's `faults` check |
-| `constraints/` | timing constraints by mode |
+| `constraints/` | timing constraints by mode, release 1.0's and the speed grade's mode files |
 | `flow/` | flow settings and layout scripts |
 | `signoff/` | sign-off configuration and locked limits, and the pending items while any are open |
 | `scripts/` | the project's own checks |
