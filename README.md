@@ -117,11 +117,16 @@ Weaknesses found along the way and left as they are:
   the tree and routing repairs later resized most of them (147 remain), and the routed swap
   found no failing path. Its hold guard is exercised only by its self-test, which plants an
   SLVT launch flop and gate on the worst FF hold path;
+- the grade's flow reads its own figures with its own extraction and the typical corner it
+  loads: after routing it reads hold at FF 2.0 ps more hopeful than the sign-off command (+9.6
+  against +7.6 ps) and full-load power 0.26 mW lower than the project's power run (102.48
+  against 102.74 mW), so the swap's and the recovery's bars stand a little further from the
+  limits than they read;
 - the grade's own synthesized netlist fills release 1.0's outline to 54.7% starting
   utilization; the utilization check judges the outline against release 1.0's netlist, from
   which it was made (53.9%);
-- the mutation checks of the ECO and grade configurations leave the same five survivors. One holds a quantizer
-  lane's stage gate enable high; it changes no port, and the command's bench may only use the
+- the mutation checks of the ECO and grade configurations leave the same five survivors. One
+  holds a quantizer lane's stage gate enable high; it changes no port, and the command's bench may only use the
   ports, so the project's clock-gating bench catches it instead, which the command's `faults`
   check confirms. One drops the `meta_strobe` term from the queue's unit enable, which changes
   nothing: in the cycle after a final beat is framed, the write of that beat or the beat
@@ -142,10 +147,11 @@ Weaknesses found along the way and left as they are:
   assumes for them;
 - the macros have only typical timing views, so every macro path and the macro clock pins'
   share of the insertion figures are estimates, with a 10% derate on the macro paths;
-- clock insertion at SS has little margin: 330.3 ps at the latest register and 334.9 ps at
-  the latest macro clock pin against 350 ps, measured without the 5% OCV derate;
-- the hold margin is 8.9 ps at FF with the specification's port driver, and less with an
-  ideal input edge, as the Liberty models are timed, at the residual port and the scan inputs;
+- in release 1.1, clock insertion at SS has little margin: 330.3 ps at the latest register and
+  334.9 ps at the latest macro clock pin against 350 ps, measured without the 5% OCV derate;
+- release 1.1's hold margin is 8.9 ps at FF with the specification's port driver, and less
+  with an ideal input edge, as the Liberty models are timed, at the residual port and the scan
+  inputs;
 - the read-back of the hand-off views finds ports whose Liberty slack differs from the routed
   block's by more than 5 ps, all on the pessimistic side and explained in the integration
   notes, and it does not compare the reset inputs, whose bound has no Liberty form;
