@@ -87,7 +87,7 @@ Runs that decided the configuration
      - -15.1 ps, -183.6 ps total
      - 430
      - setup +10.8 ps, hold +10.0 ps
-     - 104.73 mW (``make grade-power``): over the 103.8 mW budget
+     - 104.73 mW (the power run at 833 ps, before the budget check existed): over the 103.8 mW budget
    * - synthesis margin 30 ps
      - size recovery at placement, threshold recovery after routing, 30 ps of synthesis margin
      - -51.5 ps, -4,666.8 ps total, 443 paths
