@@ -14,7 +14,7 @@ threads each.
 Synthesis
 ---------
 
-gatesyn at 833 ps with RVT and LVT and release 1.0's 60 ps of synthesis margin: 96,787 cells and
+Synthesis at 833 ps with RVT and LVT and release 1.0's 60 ps of synthesis margin: 96,787 cells and
 17,168 um2 with the macros (release 1.0: 95,530). Its worst estimate, by fan-out wires and ideal
 clocks, is the path from ``resid_valid`` into the queue's unit clock gate enable:
 
