@@ -16,12 +16,8 @@ Synthesis
 
 Synthesis at 833 ps with RVT and LVT and release 1.0's 60 ps of synthesis margin: 96,787 cells and
 17,168 um2 with the macros (release 1.0: 95,530). Its worst estimate, by fan-out wires and ideal
-clocks, is the path from ``resid_valid`` into the queue's unit clock gate enable:
-
-.. code-block:: text
-
-   Path from resid_valid to u_queue.u_unit_gate.u_cell/ENA: starts at 411.355, arrives at 486.275,
-     is needed at 459.376, slack -26.899
+clocks, is -26.9 ps on the path from ``resid_valid`` into the queue's unit clock gate enable
+(``u_queue.u_unit_gate.u_cell/ENA``): arrival 486.3 ps against 459.4 ps required.
 
 Placement and sizing with RVT and LVT
 -------------------------------------
