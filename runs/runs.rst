@@ -173,3 +173,14 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 107,923 placed
      - 15,528 placed
      - r13_grade_release
+   * - r14
+     - b9723de
+     - release 1.1 again at release 1.2's commit: make signoff-1.1 from a fresh clone, SIGNOFF PASS and every part passed, same layout as r10
+     - +22.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 107,267 placed
+     - 15,207 placed
+     - r14_release_1_1_at_1_2

@@ -37,12 +37,15 @@ and run records.
 routed layout: the queue's unit clock gate opens only on an accepted beat (`resid_valid &
 resid_ready`), and 51 groups of spare cells are in place for later metal-only changes. It was
 signed off by `make signoff` from a fresh clone in run r10; release 1.2 changed files that its
-build reads, so `make signoff-1.1` ran again from a fresh clone of commit 7b6fdca (run r12) and
-passed every part with the same layout and figures.
+build reads, so `make signoff-1.1` ran again from fresh clones of commit 7b6fdca (run r12) and of
+release 1.2's commit b9723de (run r14), and passed every part both times with the same layout
+and figures.
 
 **Release 1.0** is commit 14dc256, signed off by `make signoff` from a fresh clone in
 run r9. `make final` rebuilds its layout exactly (its netlist, LEF and SPEF equal run r9's in
-runs r12 and r13), and `make signoff-1.0` repeats its sign-off.
+runs r12, r13 and r14), and `make signoff-1.0` repeats its sign-off; that target was not run
+again after release 1.2 changed the shared constraints and scripts, whose effect on release
+1.0 the rebuild check covers for the layout but not for the sign-off command's own run.
 
 ## RTL freeze
 
@@ -58,8 +61,8 @@ applies the same patch to a copy under `build/grade`, and no retiming patch exis
 ## Targets and results
 
 Figures of release 1.2 come from run r13 (`make signoff` from a fresh clone of commit
-b9723de), those of release 1.1 from run r10 (commit 70add3c, repeated in run r12) and those
-of release 1.0 from run r9. The run records are in `runs/`. Release 1.2's specification is
+b9723de), those of release 1.1 from run r10 (commit 70add3c, repeated in runs r12 and r14) and
+those of release 1.0 from run r9. The run records are in `runs/`. Release 1.2's specification is
 release 1.0's at 833 and 1666 ps, with port budgets and the reset bound at the same share of the
 period, an energy budget at full load, and release 1.0's outline and pins.
 
@@ -95,9 +98,9 @@ cells and flops. This is a corrected estimate, not a miss.
 
 ## What is closed and what is open
 
-Closed: release 1.0 as signed off in run r9; release 1.1 as signed off in run r10 and again in
-run r12; and release 1.2, the 1.2 GHz speed grade: the mode files with the grade's port budgets
-and reset bound, the flow configuration with pins placed from release 1.0's layout, spare groups,
+Closed: release 1.0 as signed off in run r9; release 1.1 as signed off in run r10 and again
+in runs r12 and r14; and release 1.2, the 1.2 GHz speed grade: the mode files with the grade's
+port budgets and reset bound, the flow configuration with pins placed from release 1.0's layout, spare groups,
 scan chains stitched to the fixed pins, size and threshold recovery and the SLVT swaps with
 their budgets and hold guard, the grade's sign-off configuration with its design description,
 frozen table, goals and faults, the own checks, power with the energy budget, the swap's
@@ -213,8 +216,8 @@ The project needs these installed tools:
 Build products go to `build/`, which starts empty. From a fresh clone of commit b9723de,
 with an empty home folder, `.ci/run` and its landing test took 13 minutes on 15 cores
 while a release run shared the machine, and `make signoff` from a fresh clone of commit
-b9723de took 88 minutes (run r13); `make signoff-1.1` from a fresh clone
-of commit 7b6fdca took 104 minutes (run r12).
+b9723de took 88 minutes (run r13); `make signoff-1.1` from fresh clones of commits 7b6fdca
+and b9723de took 104 and 91 minutes (runs r12 and r14).
 
 ## Layout of the repository
 
