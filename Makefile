@@ -6,8 +6,8 @@ SIGNOFF_THREADS ?= 8
 # the flow scripts read the platform from the environment
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: test function eco-function grade-function layout-checks
-test: grade-function layout-checks gating
+.PHONY: test function eco-function grade-function lp-function layout-checks
+test: lp-function layout-checks gating
 
 # the layout to global placement and what is judged on it, beside the function checks under -j2;
 # the flow itself runs one step at a time, since its stages share files
@@ -23,9 +23,12 @@ include tools/eco_sim.mk
 include tools/flow.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/lp.mk
+include tools/memory_clock.mk
 include tools/checks.mk
 include tools/scan.mk
 include scripts/power.mk
+include scripts/lp_power.mk
 
 # testbench, coverage, mutants, planted faults and the locked limits
 function:
@@ -52,15 +55,24 @@ grade-function: eco-function
 	test -d build/grade/src || { echo "grade-function: make grade-sources made no build/grade/src"; exit 1; }
 	signoff run $(GRADE_CONFIG) --only $(GRADE_FUNCTION_CHECKS) --out build/signoff/grade_function -j $(SIGNOFF_THREADS)
 
+# The low-power revision's lock and design checks and the locked bench on its copy, after those
+# of the speed grade. The mutants and faults run in the release's sign-off.
+LP_CONFIG = signoff/txs_lp.toml
+lp-function: grade-function
+	$(MAKE) -j1 lp-sources
+	test -f eco/txs_lp.json || { echo "lp-function: no eco/txs_lp.json"; exit 1; }
+	test -d build/lp/src || { echo "lp-function: make lp-sources made no build/lp/src"; exit 1; }
+	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_function -j $(SIGNOFF_THREADS)
+
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
-# ECO layout (make readme-picture-eco) and the speed grade's (make readme-picture-grade) the spare
-# groups are drawn in a second colour as well.
+# ECO layout (make readme-picture-eco), the speed grade's (make readme-picture-grade) and the
+# low-power revision's (make readme-picture-lp) the spare groups are drawn in a second colour.
 PICTURE_DIR = build/picture
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_OUT ?= doc/txs_final.png
 PICTURE_SPARES ?=
-.PHONY: readme-picture readme-picture-eco readme-picture-grade
+.PHONY: readme-picture readme-picture-eco readme-picture-grade readme-picture-lp
 readme-picture:
 	mkdir -p $(PICTURE_DIR)
 	FLOW_DEF=$(PICTURE_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
@@ -93,13 +105,47 @@ readme-picture-grade:
 	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(GRADE_FLOW)/txs_final.def PICTURE_SPARES=1 \
 	  PICTURE_OUT=doc/txs_1200.png
 
-# Release 1.2, the 1.2 GHz speed grade, from a clean build: the 1.0 layout rebuilt and checked
+readme-picture-lp:
+	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(LP_FLOW)/txs_final.def PICTURE_SPARES=1 \
+	  PICTURE_OUT=doc/txs_lp.png
+
+# Release 1.3, the low-power revision of the 1.06 GHz part, from a clean build: the 1.0 layout
+# rebuilt and checked against run record r9 (its DEF is the revision's frozen start and its pins
+# the revision's pins), release 1.1's ECO layout rebuilt and measured with the memory outputs'
+# activity as the baseline, the revision's copy and layout, the sign-off command on
+# signoff/txs_lp.toml with the release bars, the own checks and their self-tests on the
+# revision's layout, the memory clock check over every bench run and its self-test, the power
+# against the ratios and the baseline, and the 1.3 hand-off views read back. Every part runs, and
+# the target fails if any part failed.
+signoff:
+	$(MAKE) -j1 final
+	$(MAKE) -j1 eco-sources
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 lp-baseline
+	$(MAKE) -j1 lp-sources
+	$(MAKE) -j1 lp-final
+	failed=""; \
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_lp -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) -j1 lp-checks || failed="$$failed checks"; \
+	$(MAKE) -j1 lp-checks-selftest || failed="$$failed checks-selftest"; \
+	$(MAKE) -j1 lp-gate-figures || failed="$$failed gate-figures"; \
+	$(MAKE) -j1 memory-clock || failed="$$failed memory-clock"; \
+	$(MAKE) -j1 memory-clock-selftest || failed="$$failed memory-clock-selftest"; \
+	$(MAKE) -j1 lp-power || failed="$$failed power"; \
+	$(MAKE) -j1 lp-power-selftest || failed="$$failed power-selftest"; \
+	$(MAKE) -j1 lp-handoff || failed="$$failed handoff"; \
+	$(MAKE) -j1 handoff-check $(LP_HANDOFF_VARS) || failed="$$failed handoff-check"; \
+	$(MAKE) -j1 handoff-check-selftest $(LP_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff: release 1.3 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with release 1.1, and the hand-off read-back"
+
+# Release 1.2, the 1.2 GHz speed grade (make signoff-1.2), from a clean build: the 1.0 layout rebuilt and checked
 # against run record r9 (its DEF is the grade's frozen start and its pins the grade's pins), the
 # grade's copy and layout, the sign-off command on signoff/txs_1200.toml with the release bars, the
 # own checks and their self-tests on the grade's layout, its power against the ratios and the
 # energy budget, the routed SLVT swap's self-test and the 1.2 hand-off views read back. Every part
 # runs, and the target fails if any part failed.
-signoff:
+signoff-1.2:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-base
 	$(MAKE) -j1 grade-sources
@@ -114,8 +160,8 @@ signoff:
 	$(MAKE) -j1 grade-handoff || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check $(GRADE_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(GRADE_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff: release 1.2 passed the sign-off command, the own checks and their self-tests, the power ratios and budget, the swap's self-test and the hand-off read-back"
+	if [ -n "$$failed" ]; then echo "make signoff-1.2: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff-1.2: release 1.2 passed the sign-off command, the own checks and their self-tests, the power ratios and budget, the swap's self-test and the hand-off read-back"
 
 # Release 1.1 (make signoff-1.1) from a clean build: the 1.0 layout rebuilt and checked against run record r9, the
 # ECO stage on it, the sign-off command on the ECO configuration with the release bars, the
@@ -131,7 +177,7 @@ ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HAN
   HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
   HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
   HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
-.PHONY: signoff signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
 eco-checks:
 	$(MAKE) -j1 checks $(ECO_CHECKS_VARS)
 

@@ -107,6 +107,11 @@ equiv:
 	tail -1 $(EQUIV_DIR)/run.log
 
 
+# the clock tree alone, for a look at the tree before routing
+.PHONY: cts
+cts: place
+	$(ORFS) $(ORFS_KEEP) cts
+
 # clock tree, routing and the final layout, then its DEF for the sign-off command
 # The commit is recorded for the hand-off manifest.
 FINAL_DEF = $(FLOW_BUILD)/txs_final.def
