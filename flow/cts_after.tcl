@@ -26,53 +26,63 @@ proc distance_to_net {x y net} {
 # Each macro gets a clock buffer of its own beside its pins, because a leaf buffer that also drove
 # the macros' clock pins broke the slew and capacitance limits. The buffer takes the earliest net of
 # the gate's tree within reach of the pins, below the gate's own net, so that delay buffers can
-# bring the macro to the registers' arrival; a buffer on a leaf net was 100 ps late.
+# bring the macro to the registers' arrival; a buffer on a leaf net was 100 ps late. A memory clock
+# gate takes the buffer's place and net, one gate a pin, and nothing is hung behind it.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_reach 40.0
+
+# location beside a macro clock pin, on the pin edge, which faces east when the macro is mirrored
+proc beside_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  set macro_box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    return [list [expr {[$macro_box xMax] + 2 * $dbu}] $pin_y]
+  }
+  return [list [expr {[$macro_box xMin] - 3 * $dbu}] $pin_y]
+}
+
+# the earliest net of a gate's tree (or of its copies' trees) within reach of a point
+proc tree_net_near {net x y reach} {
+  set copies [list $net]
+  if {[dict exists $::clock_gate_copies $net]} {
+    set copies [dict get $::clock_gate_copies $net]
+  }
+  set candidates {}
+  foreach copy $copies {
+    lappend candidates {*}[lrange [tree_nets $copy] 1 end]
+  }
+  if {![llength $candidates]} {
+    set candidates $copies
+  }
+  set nearest {}
+  set reachable {}
+  foreach candidate $candidates {
+    set distance [distance_to_net [microns $x] [microns $y] $candidate]
+    set arrival [get_property [sta::db_to_sta_pin [$candidate getFirstOutput]] arrival_max_rise]
+    lappend nearest [list $candidate $distance]
+    if {$distance <= $reach} {
+      lappend reachable [list $candidate $arrival]
+    }
+  }
+  if {[llength $reachable]} {
+    return [lindex [lsort -real -index 1 $reachable] 0 0]
+  }
+  return [lindex [lsort -real -index 1 $nearest] 0 0]
+}
+
 set macro_index 0
 set macro_nets [dict create]
 foreach {iterm net} $::macro_clock_pins {
   set inst [$iterm getInst]
   if {![dict exists $macro_nets [$inst getName]]} {
-    # beside the pin edge, which faces east when the macro is mirrored
-    set box [$iterm getBBox]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set macro_box [$inst getBBox]
-    if {[$inst getOrient] in {MY R180}} {
-      set buffer_x [expr {[$macro_box xMax] + 2 * $dbu}]
-    } else {
-      set buffer_x [expr {[$macro_box xMin] - 3 * $dbu}]
-    }
-
-    set copies [list $net]
-    if {[dict exists $::clock_gate_copies $net]} {
-      set copies [dict get $::clock_gate_copies $net]
-    }
-    set candidates {}
-    foreach copy $copies {
-      lappend candidates {*}[lrange [tree_nets $copy] 1 end]
-    }
-    if {![llength $candidates]} {
-      set candidates $copies
-    }
-    set nearest {}
-    set reachable {}
-    foreach candidate $candidates {
-      set distance [distance_to_net [microns $buffer_x] [microns $pin_y] $candidate]
-      set arrival [get_property [sta::db_to_sta_pin [$candidate getFirstOutput]] arrival_max_rise]
-      lappend nearest [list $candidate $distance]
-      if {$distance <= $macro_reach} {
-        lappend reachable [list $candidate $arrival]
-      }
-    }
-    set best [lindex [lsort -real -index 1 $nearest] 0 0]
-    if {[llength $reachable]} {
-      set best [lindex [lsort -real -index 1 $reachable] 0 0]
-    }
-
+    lassign [beside_pin $iterm] buffer_x pin_y
+    set best [tree_net_near $net $buffer_x $pin_y $macro_reach]
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$macro_index"]
     set macro_net [odb::dbNet_create $block "macro_clock_$macro_index"]
     $macro_net setSigType CLOCK
@@ -85,6 +95,23 @@ foreach {iterm net} $::macro_clock_pins {
     puts "Clock tree: [$inst getName] on [$best getName] through [$buffer getName]"
   }
   $iterm connect [dict get $macro_nets [$inst getName]]
+}
+
+foreach {gate net} $::memory_clock_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  $output setSigType CLOCK
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      set pin $load
+    }
+  }
+  lassign [beside_pin $pin] gate_x pin_y
+  set best [tree_net_near $net $gate_x $pin_y $macro_reach]
+  [$gate findITerm CLK] connect $best
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  dict set macro_nets [$gate getName] $output
+  puts "Clock tree: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName] through [$gate getName]"
 }
 
 # Both clocks to one insertion target, the median of the clk taps. Delay buffers go ahead of each
@@ -130,7 +157,9 @@ dict for {name macro_net} $macro_nets {
       lappend pins [sta::db_to_sta_pin $iterm]
     }
   }
-  lappend macros [sta::db_to_sta_pin [[[$macro_net getFirstOutput] getInst] findITerm A]] $pins
+  set driver [[$macro_net getFirstOutput] getInst]
+  set input [expr {[is_gate $driver] ? "CLK" : "A"}]
+  lappend macros [sta::db_to_sta_pin [$driver findITerm $input]] $pins
 }
 balance_branches "macros" $macros $delay_buffer 12 8 $target
 puts "Clock tree: $::clock_delay_buffers delay buffers"

@@ -4,16 +4,44 @@
 # Clock wires are estimated on M5, which has well below the platform's clock resistance.
 set_wire_rc -clock -layer M5
 
+# A memory clock gate drives one macro clock pin and nothing else. Such a gate leaves the tree
+# with its pin, so that the tree builder neither takes it for a group gate nor buffers behind it;
+# cts_after.tcl hangs the gate where the macro buffer would stand, and it takes a strong LVT cell
+# (about 40 ps at SS), since a gate slower than that buffer would push the macros past the
+# insertion and skew targets.
+proc memory_clock_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+      return ""
+    }
+  }
+  return [$driver getInst]
+}
+
 set ::macro_clock_pins {}
+set ::memory_clock_gates {}
+set memory_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set gate [memory_clock_gate [$iterm getNet]]
+    if {$gate ne ""} {
+      lappend ::memory_clock_gates $gate [[$gate findITerm CLK] getNet]
+      [$gate findITerm CLK] disconnect
+      $gate swapMaster $memory_gate_master
+      continue
+    }
     lappend ::macro_clock_pins $iterm [$iterm getNet]
     $iterm disconnect
   }
 }
-puts "Clock tree: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins held back"
+puts "Clock tree: [expr {[llength $::macro_clock_pins] / 2}] macro clock pins and\
+  [expr {[llength $::memory_clock_gates] / 2}] memory clock gates held back"
 
 # The keep-outs beside the macro pins are released for hold buffers.
 foreach blockage [[ord::get_db_block] getBlockages] {
