@@ -76,6 +76,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="layout whose core and cells are measured")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the outline was made from")
+    parser.add_argument("--own-netlist", help="the layout's own synthesized netlist, where the outline came from another")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms", "asap7", "lef"))
@@ -85,12 +86,13 @@ def main():
         masters, sites = read_lefs(arguments.lef_dir)
         units, rows, placed, spares = read_def(arguments.def_file)
         synthesized = netlist_masters(arguments.netlist)
+        own = netlist_masters(arguments.own_netlist) if arguments.own_netlist else []
         density_pct = read_density(arguments.config)
     except (OSError, AttributeError, ValueError) as error:
         print(f"UTILIZATION FAIL: inputs can't be read ({error})")
         return 1
-    unknown = sorted(set(placed + synthesized) - set(masters)) + sorted({row[0] for row in rows} - set(sites))
-    if not rows or not placed or not synthesized or unknown:
+    unknown = sorted(set(placed + synthesized + own) - set(masters)) + sorted({row[0] for row in rows} - set(sites))
+    if not rows or not placed or not synthesized or (arguments.own_netlist and not own) or unknown:
         print(f"UTILIZATION FAIL: {len(rows)} rows, {len(placed)} components, {len(synthesized)} netlist cells, "
               f"masters or sites without LEF {unknown[:3]}")
         return 1
@@ -113,6 +115,14 @@ def main():
     start_floor_pct = START_TARGET_PCT * core_area / rounded_core
     print(f"FIGURE start_utilization_pct {start_pct:.2f} (cells {netlist_cells:.0f} um2, flops as scan flops, and "
           f"macros {netlist_macros:.0f} um2 over a core of {core_width:.3f} x {core_height:.3f} um)")
+
+    # A layout in an outline made from another netlist prints its own netlist's figure beside it.
+    if arguments.own_netlist:
+        own_cells = sum(masters[twin(name)][1] for name in own if masters[name][0] != "BLOCK")
+        own_macros = sum(masters[name][1] for name in own if masters[name][0] == "BLOCK")
+        own_pct = 100.0 * (own_cells + own_macros) / core_area
+        print(f"FIGURE own_start_utilization_pct {own_pct:.2f} (the layout's own netlist, cells {own_cells:.0f} um2 "
+              f"and macros {own_macros:.0f} um2, beside {start_pct:.2f}% of the netlist the outline was made from)")
 
     # cell utilization of the layout, taps and spare cells in and fill and decap aside, over the core
     # less the macros

@@ -113,7 +113,8 @@ check-floorplan-selftest:
 	python3 scripts/check_floorplan_selftest.py $(CHECKS_FLOW)/txs_place.def --out $(CHECKS_BUILD)/faults
 
 utilization:
-	python3 scripts/utilization.py $(CHECKS_DEF) --netlist $(CHECKS_SYNTH_NETLIST) --config flow/config.mk
+	python3 scripts/utilization.py $(CHECKS_DEF) --netlist $(CHECKS_SYNTH_NETLIST) --config flow/config.mk \
+	  $(if $(CHECKS_OWN_NETLIST),--own-netlist $(CHECKS_OWN_NETLIST))
 
 gated-flops:
 	@mkdir -p $(CHECKS_BUILD)
