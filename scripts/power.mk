@@ -11,6 +11,11 @@ POWER_SDC ?= constraints/txs_func.sdc
 POWER_THREADS ?= 1
 # more plusargs of every bench run, such as a speed grade's +period_ns
 POWER_PLUSARGS ?=
+# 1: memory outputs from the bench, which the releases up to 1.2 left without activity
+POWER_MEMORY_OUTPUTS ?= 0
+# 1: power by unit and class, and of each memory clock port, in the runs listed
+POWER_BREAKDOWN ?= 0
+POWER_BREAKDOWN_RUNS ?= full
 FLOW_HOME ?= /opt/orfs/flow
 
 # bench runs and their tests
@@ -62,11 +67,14 @@ $(POWER_ACTIVITIES): $(POWER_BUILD)/%.activity: $(POWER_SIM) scripts/vcd_activit
 
 # power of each run on the routed layout
 POWER_LOGS = $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run).power)
-$(POWER_LOGS): $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.activity scripts/power.tcl $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC)
+POWER_SCRIPTS = scripts/power.tcl scripts/power_annotate.tcl scripts/power_breakdown.tcl
+$(POWER_LOGS): $(POWER_BUILD)/%.power: $(POWER_BUILD)/%.activity $(POWER_SCRIPTS) $(POWER_DEF) $(POWER_SPEF) $(POWER_SDC)
 	POWER_RUN=$* POWER_TEST=$(POWER_TEST_$*) POWER_ACTIVITY=$< POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) \
+	  POWER_MEMORY_OUTPUTS=$(POWER_MEMORY_OUTPUTS) POWER_BREAKDOWN=$(if $(filter $*,$(POWER_BREAKDOWN_RUNS)),$(POWER_BREAKDOWN),0) \
+	  POWER_BREAKDOWN_TABLE=$(POWER_BUILD)/$*_breakdown.txt \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl > $@.part 2>&1 \
 	  || { grep -E "^POWER FAIL|^Error" $@.part; echo "power: see $@.part"; exit 1; }
-	grep -E "^POWER (clock |registers|pins with|output ports|gated|gates whose|register clock|run)" $@.part
+	grep -E "^POWER (clock |registers|pins with|output ports|gated|gates whose|register clock|memory (outputs|ports)|breakdown class|run)" $@.part
 	mv $@.part $@
 
 power: $(POWER_LOGS)
@@ -84,7 +92,7 @@ power-selftest:
 # power-selftest does not.
 POWER_SELFTEST = $(POWER_BUILD)/selftest
 POWER_ANALYSIS = POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) FLOW_HOME=$(FLOW_HOME) \
-  openroad -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl
+  POWER_MEMORY_OUTPUTS=$(POWER_MEMORY_OUTPUTS) openroad -exit -no_splash -threads $(POWER_THREADS) scripts/power.tcl
 
 .PHONY: power-selftest-layout
 power-selftest-layout: $(POWER_BUILD)/full.power $(POWER_BUILD)/quarter.power $(POWER_BUILD)/idle.activity

@@ -16,12 +16,38 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,
 
 # Macros, with a typical view only. A view without power data would give them a zero that is no
 # figure, so what each view holds is listed.
+#
+# Memory outputs from the bench (POWER_MEMORY_OUTPUTS=1) need the views' read arcs changed. The
+# propagation never passes a clock-to-output arc, and a memory view has no sequential model that
+# would seed its outputs as a flop's are seeded, so an annotated read data pin is never reached.
+# In that case each view is read with its read arc made combinational from the read enable of
+# the same port. Its power groups, leakage and tables stay as they are, and nothing is timed here.
+set memory_outputs [expr {[info exists ::env(POWER_MEMORY_OUTPUTS)] && $::env(POWER_MEMORY_OUTPUTS) eq "1"}]
+set memory_enables {clk ce_in rclk ren_in wclk wen_in}
+set read_arc {related_pin\s*:\s*"?(\w+)"?\s*;(\s*)timing_type\s*:\s*rising_edge\s*;}
 set macro_power_data 1
 foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+  if {!$memory_outputs} {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
   set file [open $platform/lib/NLDM/$master.lib]
   set text [read $file]
   close $file
+  if {$memory_outputs} {
+    if {[regexp -all $read_arc $text] != 1 || ![regexp $read_arc $text -> clock]
+        || ![dict exists $memory_enables $clock]} {
+      puts "POWER FAIL: $master.lib has no single read arc from a known clock pin"
+      exit 1
+    }
+    set enable [dict get $memory_enables $clock]
+    regsub $read_arc $text "related_pin : \"$enable\" ;\\2timing_type : combinational ;" view
+    set file [file tempfile path /tmp/${master}_power.lib]
+    puts -nonewline $file $view
+    close $file
+    read_liberty $path
+    file delete $path
+    puts "POWER macro view $master: read arc from $clock taken from $enable for the memory outputs"
+  }
   set leakage 0.0
   regexp {\scell_leakage_power\s*:\s*([0-9.eE+-]+)} $text -> leakage
   set groups [regexp -all {internal_power\s*\(} $text]
@@ -199,8 +225,17 @@ foreach pin $clock_pins {
 puts [format "POWER register clock pins: %d, %d with the ungated clock, mean rate %.2f%% of the fastest clock" \
   [llength $clock_pins] $ungated [expr {100.0 * $rate_sum / ([llength $clock_pins] * $full_rate)}]]
 
+# Breakdown by unit and class with POWER_BREAKDOWN=1. It changes the activity, so it comes after
+# every other figure.
+set breakdown_faults {}
+if {[info exists ::env(POWER_BREAKDOWN)] && $::env(POWER_BREAKDOWN) ni {0 1}} {
+  lappend breakdown_faults "POWER_BREAKDOWN is $::env(POWER_BREAKDOWN), not 0 or 1"
+} elseif {[info exists ::env(POWER_BREAKDOWN)] && $::env(POWER_BREAKDOWN)} {
+  source [file join [file dirname [info script]] power_breakdown.tcl]
+}
+
 # verdict of this run
-set faults $clock_faults
+set faults [concat $clock_faults $breakdown_faults]
 if {$matched < 0.99 * $registers} {
   lappend faults [format "only %d of %d registers match an RTL name, such as %s; simulate the RTL of the layout" \
     $matched $registers [lindex $register_misses 0]]
@@ -213,6 +248,12 @@ if {[llength $port_misses]} {
 }
 if {$unknown > $cone_unknown} {
   lappend faults "[expr {$unknown - $cone_unknown}] pins outside the memories' output cones have no activity"
+}
+if {[llength $memory_misses]} {
+  lappend faults "[llength $memory_misses] memory outputs have no activity, such as [lindex $memory_misses 0]"
+}
+if {$memory_outputs && $cone_unknown} {
+  lappend faults "$cone_unknown pins between memory outputs and registers have no activity"
 }
 if {$mean_duty_error > 0.1} {
   lappend faults [format "output ports differ from simulation by %.3f in duty" $mean_duty_error]

@@ -1,7 +1,8 @@
 # Activity of one bench run on the loaded layout: the run's table (POWER_ACTIVITY) read, the clocks
 # compared with the bench's, and the input ports, register outputs, clock gate outputs and tie cells
-# annotated. Sourced at global level by scripts/power.tcl and by the speed grade's threshold-voltage
-# swap; the caller judges the misses it leaves in port_misses, register_misses and cell_misses.
+# annotated, and the memory outputs with POWER_MEMORY_OUTPUTS=1. Sourced at global level by
+# scripts/power.tcl and by the speed grade's threshold-voltage swap; the caller judges the misses it
+# leaves in port_misses, register_misses, cell_misses and memory_misses.
 
 # activity table of the run: bit, toggles, time at one
 set table [open $::env(POWER_ACTIVITY)]
@@ -141,7 +142,37 @@ foreach cell [get_cells -filter "ref_name =~ TIEHI* || ref_name =~ TIELO*"] {
   set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity 0 -duty $duty
 }
 
+# Memory outputs by the macro's RTL name and pin, when POWER_MEMORY_OUTPUTS is 1. The propagation
+# reaches them only where the memory views are read with combinational read arcs, as
+# scripts/power.tcl reads them; in a session with the kit's views this annotation has no effect.
+set memory_outputs 0
+if {[info exists ::env(POWER_MEMORY_OUTPUTS)]} {
+  if {$::env(POWER_MEMORY_OUTPUTS) ni {0 1}} {
+    puts "POWER FAIL: POWER_MEMORY_OUTPUTS is $::env(POWER_MEMORY_OUTPUTS), not 0 or 1"
+    exit 1
+  }
+  set memory_outputs $::env(POWER_MEMORY_OUTPUTS)
+}
+set memory_pins {}
+set memory_misses {}
+if {$memory_outputs} {
+  set memory_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"] \
+    -filter "direction == output"]
+  foreach pin $memory_pins {
+    set bit "[plain [get_full_name [get_cells -of_objects $pin]]].[plain [get_property $pin lib_pin_name]]"
+    if {![info exists toggles($bit)]} {
+      lappend memory_misses [get_full_name $pin]
+      continue
+    }
+    annotate $pin $bit 0
+  }
+}
+
 set matched [expr {$registers - [llength $register_misses]}]
 puts [format "POWER registers matched to RTL names: %d of %d" $matched $registers]
 puts [format "POWER clock gates annotated: %d of %d" [expr {[llength $gates] - [llength $cell_misses]}] [llength $gates]]
 puts "POWER spare flops and clock gates held still, their clocks and inputs tied: $spare_cells"
+if {$memory_outputs} {
+  puts [format "POWER memory outputs annotated: %d of %d" [expr {[llength $memory_pins] - [llength $memory_misses]}] \
+    [llength $memory_pins]]
+}
