@@ -38,8 +38,8 @@ lp-bench:
 LP_FLOW ?= $(LP_DIR)/flow
 LP_POWER ?= $(LP_DIR)/power
 LP_PERIOD_NS = 0.943
-# setup margin of synthesis beyond the layout's, release 1.0's 60 ps unless set
-LP_SYNTH_MARGIN ?= 60
+# setup margin of synthesis beyond the layout's: none, chosen by placed runs at 60, 30, 0 and -30 ps
+LP_SYNTH_MARGIN ?= 0
 # recovery for energy: cells with this much setup slack (ps) at SS, step by step, take a smaller
 # drive at placement and RVT for LVT after routing, and go back below the margin
 LP_SIZE_RECOVERY_STEPS ?= 150 100 75 50
@@ -53,7 +53,8 @@ LP_FLOW_VARS = FLOW_BUILD=$(LP_FLOW) FLOW_CONFIG=flow/config_lp.mk SYNTH_SDC=con
 LP_FLOW_ENV = TXS_PIN_TABLE=$(abspath $(LP_PIN_TABLE)) TXS_SLVT_ACTIVITY=$(abspath $(LP_POWER)/full.activity) \
   POWER_MEMORY_OUTPUTS=1 TXS_SIZE_RECOVERY_STEPS="$(LP_SIZE_RECOVERY_STEPS)" \
   TXS_VT_RECOVERY_STEPS="$(LP_VT_RECOVERY_STEPS)" TXS_RECOVERY_MARGIN=$(LP_RECOVERY_MARGIN)
-LP_POWER_VARS = POWER_BUILD=$(LP_POWER) POWER_FLOW=$(LP_FLOW) POWER_MEMORY_OUTPUTS=1 \
+LP_POWER_VARS = POWER_BUILD=$(LP_POWER) POWER_FLOW=$(LP_FLOW) POWER_MEMORY_OUTPUTS=1 POWER_BREAKDOWN=1 \
+  POWER_BREAKDOWN_RUNS="full idle" \
   POWER_DEF=$(LP_FLOW)/txs_final.def POWER_SPEF=$(LP_ORFS_RESULTS)/6_final.spef POWER_SDC=constraints/txs_func.sdc
 
 .PHONY: lp-pins lp-synth lp-activity lp-place lp-final
