@@ -486,3 +486,72 @@ Each was fixed in the plan before the grade's flow was written.
        clock network.
      - ``make grade-swap-selftest``: the cells of the worst FF hold path planted as SLVT are
        given back, or the stage fails. The command's hold check at FF on ``txs_1200``.
+
+Review of the release 1.3 low-power plan
+----------------------------------------
+
+The plan for release 1.3, the low-power revision of the 1.06 GHz part (``txs_lp``: release 1.1's
+function with a gate on every memory clock port, in a new layout at 943 ps in release 1.0's
+outline, pins and pin order), was reviewed against the requirements and the released design by
+working concrete cases through it. The per-cycle memory energies, the transpose write share and
+the node-cost file's accesses were recomputed and found right; the transpose read ports' saving
+and the SRAMs' were corrected, and the total target was set at 12% on the corrected count. Three
+cases failed, and each was fixed in the plan before the revision's flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A gate where the macro's clock buffer stands is slower than that buffer (a BUFx16f LVT
+       of about 47 ps at SS, driving both pins of a register file). An ICGx2 at one pin takes
+       about 97 ps and an ICGx4 about 65 ps, and clock gates are barred from repair, so release
+       1.1's latest macro clock pin (334.9 ps) would land at 352 to 385 ps, past the 350 ps
+       insertion and 80 ps skew targets. At FF the gate is about 19 ps later than the buffer,
+       which would take the +8.9 ps hold path into a register file's ``waddr_in`` to about
+       -10 ps. The clock tree step also hung a new buffer behind any macro clock net it found
+       unbuffered, which adds the level back, and it would have taken the memory gates, which
+       sit on a unit gate's net, for group gates and swapped them to ICGx2.
+     - Serious
+     - One gate a clock pin, ICGx8DC LVT (about 40 ps at SS), in the macro buffer's place. The
+       tree step (``flow/cts_before.tcl``) takes every gate whose output drives only macro
+       clock pins off the tree before the tree is built and swaps it to ICGx8DC LVT;
+       ``flow/cts_after.tcl`` hangs it beside its pin on the earliest net of its unit gate's
+       tree within reach, with no buffer behind it, and balances the macro branches ahead of the
+       gates. Hold repair runs after the tree with the gates in place.
+     - The project's clock-tree check over every register and macro clock pin at SS (at most
+       350 ps, skew at most 80 ps), and the command's ``clocks``, ``goals`` and ``slack``
+       checks on ``txs_lp``, hold at FF included.
+   * - L2
+     - The plan gave every gate a registered enable. Three of the twelve ports sample an enable
+       formed within the cycle: each SRAM's read-or-write select (from the sequencer's row start
+       and the write buffer) and the node-cost file's read enable with its read-during-write
+       term. A registered copy opens the gate a cycle late, so a node's cost read in cycle N
+       gets its edge in N+1 and the combiner compares against the previous block's entry. Kept
+       combinational, these enables end at a latch clocked one gate delay before the macro pin,
+       a setup path the plan did not list.
+     - Moderate
+     - Each gate takes the very signal its port samples (``eco/txs_1_3.patch`` gates inside the
+       memory wrappers, on ``read_enable``, ``write_enable`` and ``enable``). All twelve enables
+       are timed at SS against the gate's own clock pin and listed beside the queue gate's
+       enable.
+     - Every run of the locked testbench bit-exact on the patched RTL and on the revision's
+       netlists (the command's ``bench`` and ``gatesim`` checks); the memory clock check over
+       every bench run, which fails on a registered enable (planted fault
+       ``lp_memory_access_dropped``); the twelve enable slacks in run records r15 and r16.
+   * - L3
+     - The plan's 2% standard-cell target had no measure that reaches it. The memory gates
+       change the standard cells by about 0.1 mW, and the size and threshold recoveries gave
+       1.1 and 0.5 mW at 833 ps, about 1.4 mW or 1.6% at 943 ps; 2% would have needed about
+       34,000 of release 1.1's 42,920 LVT cells moved to RVT.
+     - Moderate
+     - The standard-cell target is 1%, from the measured yield of the same scripts; the total
+       target rests on the corrected memory count.
+     - The power runs of the revision against release 1.1's layout measured the same way
+       (``make lp-baseline``, ``make lp-power``, ``scripts/lp_power_judge.py`` with its
+       self-test).
