@@ -750,3 +750,122 @@ combinational logic, where the faster netlist holds more LVT cells and larger dr
 recovery at placement and the threshold recovery after routing bring it under the budget
 (run record r11); idle and quarter load stay within 15% and 40% of full load, and the SLVT
 share stays far below 28%.
+
+Release 1.3: the low-power revision of the 1.06 GHz part
+--------------------------------------------------------
+
+Release 1.3 (``txs_lp``) takes power out of the 1.06 GHz part: release 1.1's function with a
+gate on every memory clock port, in a new layout closed at 943 ps in release 1.0's outline, pin
+positions and pin order, so that it drops into the same slot. Releases 1.0, 1.1 and 1.2 stay as
+they are and keep rebuilding. The limits are release 1.0's; the power targets below are the
+revision's own.
+
+Where the energy goes. The power runs now take the activity of every memory output from the
+bench, which the earlier releases' runs left out, and release 1.1's layout measured so is the
+baseline: 87.36 mW of standard cells and 32.82 mW of macros at full load, 120.19 mW in all (run
+record r16). The kit's memory views charge 1.345 pJ on every edge of every clock pin, enabled or
+not, and the twelve memory clock ports draw 31.80 mW of the macros' 32.82 mW. The transpose
+banks are clocked in nearly every cycle of the transform engine's clock and read or written in
+about half of them, the node-cost file in a quarter, and the SRAMs in half of the queue's clock
+cycles, so about 16 mW (13.5% of the block) goes on edges that neither read nor write. In the
+standard cells no single item is of that size: the clock tree (7.3 mW) and the register clock
+pins (7.7 mW) are already behind the unit and group gates, and the transform networks' logic
+(56.6 mW) is the function.
+
+Memory clock gates. ``eco/txs_1_3.patch``, applied after release 1.1's patch to a copy (``make
+lp-sources``), puts a clock gate behind the clock-gate wrapper on each of the twelve ports, in the
+memory wrappers: the read and the write clock of each register file and the clock of each SRAM.
+Each gate's enable is the very signal that its port samples at the same edge, so that an edge
+reaches a port exactly in the cycles in which it reads or writes. Nine enables are flop outputs
+(the transpose banks' read and write enables and the node-cost write enable); three are formed
+within the cycle (each SRAM's select from the sequencer's row start and the write buffer, and the
+node-cost read enable with its read-during-write term) and stay so, since a registered copy
+would open the gate a cycle late and lose the read. The read data holds between reads in the
+memory models and in a compiled memory, so nothing seen at the ports changes.
+
+.. list-table:: Memory clock ports at full load (release 1.1, run record r16)
+   :header-rows: 1
+
+   * - Port
+     - Power
+     - Accesses in cycles clocked
+     - Saving by the gate, estimated
+   * - Transpose write, 4 ports
+     - 11.2 mW
+     - 58%
+     - 4.6 mW
+   * - Transpose read, 4 ports
+     - 11.2 mW
+     - 49%
+     - 5.7 mW
+   * - Node-cost file, read and write
+     - 5.6 mW
+     - 26% and 25%
+     - 4.2 mW
+   * - SRAMs
+     - 3.8 mW
+     - 51% of the queue's clock cycles
+     - 1.6 mW
+
+Clock tree with the gates. A gate where the macro's clock buffer stood must not be slower than
+that buffer (a BUFx16f LVT of about 47 ps at SS), or the macro clock pins pass the 350 ps
+insertion and 80 ps skew targets. The tree step takes every gate whose output drives only macro
+clock pins off the tree before it is built, swaps it to an ICGx8DC LVT (about 40 ps at SS at one
+pin's load), and after the tree hangs it beside its pin on the earliest net of its unit gate's
+tree within reach, with no buffer behind it; delay buffers ahead of the gates bring the macro
+branches to the registers' insertion target. Hold is repaired after the tree with the gates in
+place.
+
+Standard cells, in this order, with release 1.2's scripts and the revision's settings:
+
+1. Synthesis with RVT and LVT and no synthesis margin beyond the layout's 28 ps of uncertainty.
+   Placed runs at 60, 30, 0 and -30 ps (run records r15 and r17) put the power at placement 3.6
+   mW lower at 0 ps than at 60, because the placement's repair, which sees the wires, sizes only
+   the paths that need it; -30 ps gained another 0.7 mW but its layout came out over the idle
+   bar.
+2. Placement and sizing with RVT and LVT, and size recovery after detailed placement (cells with
+   50 ps of setup slack or more at SS, in steps from 150 ps down, take the next smaller drive
+   and go back below 10 ps).
+3. The clock tree's flavour chosen while it is built: LVT buffers and gates, since RVT would add
+   about a fifth to the insertion.
+4. After routing, behind release 1.0's electrical ECO: threshold recovery, LVT cells off the
+   clock network with 25 ps or more of setup slack at SS to RVT, in steps from 200 ps down, with
+   the give-back below 10 ps, under the ECO's hold guard at FF with extracted wires; the stage
+   fails if the layout then misses setup or hold. Steps below 25 ps gave 0.13 mW more and are
+   not taken (run record r17).
+
+.. list-table:: Power targets of release 1.3 at TT, against release 1.1 measured the same way
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (run record r16)
+     - Target
+   * - Full load, standard cells and macros
+     - 120.19 mW
+     - at least 12% lower, at most 105.76 mW
+   * - Full load, standard cells
+     - 87.36 mW
+     - at least 1% lower, at most 86.49 mW
+   * - Quarter load, standard cells and macros
+     - 29.37 mW
+     - no higher
+   * - Idle, standard cells and macros
+     - 1.64 mW
+     - no higher
+
+The standard-cell target rests on the measured yield of the recovery scripts (about 1.4 mW at
+943 ps, scaled from release 1.2's figures); the memory gates change the standard cells by about
+0.1 mW. The macro part of the saving rests on the kit's memory views, which charge every clock
+edge the same energy, enabled or not; a compiled memory charges a deselected edge far less, so on
+silicon with compiled memories the saving of the gates would be smaller than these figures say.
+``scripts/lp_power_judge.py`` judges the revision's three power runs against the baseline's.
+
+Checks of the revision. The memory clock check (``make memory-clock``) runs every run of the
+locked testbench on the revision's copy with a monitor bound into each memory wrapper, and counts
+at each port, in each cycle of the wrapper's clock, edges without an access and accesses without
+an edge; neither is allowed. It fails on release 1.1's copy, and its self-test plants a gate held
+open and a gate that opens a cycle late. The sign-off configuration ``signoff/txs_lp.toml`` has
+its own design description at 943 and 1886 ps (``eco/txs_lp.json``), a [frozen] table against
+the rebuilt 1.0 DEF that keeps ports, pins, pin order and outline, and five planted faults: the
+three clock-gate faults of release 1.1 in the revision's copy, caught by the clock-gating bench,
+and the two memory clock faults, caught by the memory clock check.
