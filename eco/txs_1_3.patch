@@ -1,6 +1,8 @@
 Release 1.3: a clock gate on each memory clock port, behind the clock-gate wrapper, its enable the
 signal that the port samples at the same edge, so that an edge reaches a port only in a cycle that
-reads or writes through it. Applied after eco/txs_1_1.patch.
+reads or writes through it. The kit's memory views charge every clock edge the same energy, and in
+release 1.1 the twelve ports drew 31.8 mW at full load, about half of it on edges in cycles without
+an access (run record r16). Applied after eco/txs_1_1.patch.
 
 diff --git a/rtl/txs_combiner.sv b/rtl/txs_combiner.sv
 --- a/rtl/txs_combiner.sv

@@ -1,8 +1,8 @@
 # Memory clock gates of a layout for its run record: each gate's enable slack at SS against its own
-# clock pin, beside the queue's unit gate, and each macro clock pin's arrival at SS. FLOW_DB is the
+# clock pin, beside the queue's unit gate, and each macro clock pin's insertion at SS. FLOW_DB is the
 # database, FLOW_SDC the mode file, FLOW_VT the flavours to read; with FLOW_SPEF the wires are the
 # extracted ones and the clocks propagated, else the placement's estimates, with ideal clocks unless
-# FLOW_PROPAGATED is 1 (a layout with its tree). Arrivals are printed with propagated clocks only.
+# FLOW_PROPAGATED is 1 (a layout with its tree). Insertion is printed with propagated clocks only.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt $::env(FLOW_VT) {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_*.lib*] {
@@ -63,10 +63,15 @@ set queue_gate [get_cells u_queue.u_unit_gate.u_cell]
 puts "QUEUE GATE u_queue.u_unit_gate.u_cell ([get_property $queue_gate ref_name]) enable slack SS [enable_slack $queue_gate]"
 
 # every macro clock pin
+# Insertion from the clock port, read without the derates, which are margins of the timing checks
+# and not delays of the tree (as the project's clock-tree check reads it).
 if {$propagated} {
+  unset_timing_derate
+  set start [get_property [get_property [get_clocks clk] sources] arrival_max_rise]
   foreach cell [get_cells -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
-      puts [format "MACRO CLOCK PIN %s arrival SS %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+      puts [format "MACRO CLOCK PIN %s insertion SS %.1f ps" [get_full_name $pin] \
+        [expr {[get_property $pin arrival_max_rise] - $start}]]
     }
   }
 }
