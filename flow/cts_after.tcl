@@ -27,7 +27,10 @@ proc distance_to_net {x y net} {
 # the macros' clock pins broke the slew and capacitance limits. The buffer takes the earliest net of
 # the gate's tree within reach of the pins, below the gate's own net, so that delay buffers can
 # bring the macro to the registers' arrival; a buffer on a leaf net was 100 ps late. A memory clock
-# gate takes the buffer's place and net, one gate a pin, and nothing is hung behind it.
+# gate takes the buffer's place, one gate a pin, and nothing is hung behind it. It stays on its own
+# unit gate's tree and not on a copy's, since the sign-off command's RTL check pairs every gate of
+# the RTL with the gate that clocks it there: memory gates hung on tap copies of a unit gate failed
+# that check.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,9 +51,9 @@ proc beside_pin {iterm} {
 }
 
 # the earliest net of a gate's tree (or of its copies' trees) within reach of a point
-proc tree_net_near {net x y reach} {
+proc tree_net_near {net x y reach {use_copies 1}} {
   set copies [list $net]
-  if {[dict exists $::clock_gate_copies $net]} {
+  if {$use_copies && [dict exists $::clock_gate_copies $net]} {
     set copies [dict get $::clock_gate_copies $net]
   }
   set candidates {}
@@ -106,7 +109,7 @@ foreach {gate net} $::memory_clock_gates {
     }
   }
   lassign [beside_pin $pin] gate_x pin_y
-  set best [tree_net_near $net $gate_x $pin_y $macro_reach]
+  set best [tree_net_near $net $gate_x $pin_y $macro_reach 0]
   [$gate findITerm CLK] connect $best
   $gate setLocation $gate_x $pin_y
   $gate setPlacementStatus PLACED
