@@ -16,8 +16,9 @@ net that the change did not touch are those of release 1.0. The port behaviour i
 apart from the clock gating, which the patched interface specification of release 1.1 states
 in its section Clock gating at idle.
 
-Release 1.2, the 1.2 GHz speed grade, is described in its own section at the end of these
-notes, with how it differs from release 1.1.
+Release 1.2, the 1.2 GHz speed grade, and release 1.3, the low-power revision of the 1.06 GHz
+part, are described in sections of their own at the end of these notes, with how each differs
+from release 1.1.
 
 Views
 -----
@@ -388,4 +389,80 @@ load 23.4% of full load, as in release 1.1. The supply network and its drop limi
 1.0's; the grade's static drop stays within 3% per rail.
 
 Release 1.2's figures come from run record r13 (``make signoff`` from a fresh clone); the
+targets and their results are in the README.
+
+Release 1.3: the low-power revision of the 1.06 GHz part
+--------------------------------------------------------
+
+Release 1.3 (``txs_lp``) replaces release 1.1 in the transcoder's 1.06 GHz part: ``clk`` at 943
+ps and ``axi_clk`` at 1886 ps, divided by two outside the block with rising edges aligned, and
+scan shift at 10 ns, with release 1.1's function, ports, registers and interface behaviour and
+release 1.0's abstract (outline, every signal pin at the same layer, shape and place and in the
+same order, the supply pins on M9). It drops into the slot that the chip's floorplan gives
+release 1.0 or 1.1; its cells, clock tree and wiring are a new layout.
+
+Inside the block each memory clock port has a clock gate of its own, whose enable is the signal
+that the port samples, so that a memory is clocked only in the cycles in which it reads or
+writes. Nothing changes at the ports: the read data of every memory holds between reads, and
+every run of the testbench gives the same results, cycle for cycle, as on release 1.1.
+
+How it differs from release 1.1 at the chip:
+
+- The port budgets, the reset bound, the clock targets and the supply network are release
+  1.0's and 1.1's.
+- The revision's views (the same set as release 1.1's, from its routed database) replace
+  release 1.1's; the LEF is release 1.0's abstract in pins and outline, with the revision's
+  obstructions.
+- The spare groups are those of release 1.1 in number, cells and tiles (51 groups of 12 RVT
+  cells), in places of the revision's own placement, listed in ``txs_spare_cells.txt``.
+- Power is lower, mostly in the memories; see Power below. The cells are RVT and LVT, as in
+  release 1.1, with a larger share of RVT.
+
+Port timing of the revision at SS and FF, timed without a port driver as its Liberty views are
+(release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``resid_*``
+     - 43.3
+     - 9.5
+   * - ``result_*``
+     - 25.7
+     - 33.7
+   * - ``s_axi_*``
+     - 216.5
+     - 10.2
+   * - ``scan_*``
+     - 207.2
+     - 12.1
+
+The views were read back against the routed layout as for release 1.1: every judged port within
+5 ps of the routed layout's own timing, but ten differences on the AXI read path, four setup and
+one hold at each of SS and FF, where the view follows the router's timer on one AO32x1 cell and on
+AO332x1 and OA331x1 cells (up to 11.1 ps on ``s_axi_araddr[7]``'s hold at SS); every one is on the
+pessimistic side.
+
+Clocks. The revision's trees are built like release 1.1's, of LVT buffers and clock gates, to
+the same targets. Each memory gate stands where release 1.1 had a macro clock buffer, on its unit
+gate's tree, with no buffer behind it, and delay buffers ahead of it bring the macro clock pins
+to the registers' insertion. At SS the mean insertion of ``clk``'s registers is 317.0 ps, the latest register is
+clocked at 343.6 ps and the latest macro clock pin at 325.2 ps (an estimate from the macros'
+typical views), against 330.3 and 334.9 ps in release 1.1; the sign-off command's mean latency is
+311.6 ps and its skew 42.7 ps. The memory gates' enables meet setup at SS against the gates' own
+clock pins with 22.6 ps (the first SRAM's select, formed within the cycle) to 541 ps to spare.
+
+Power. At TT with the bench's activity, memory outputs included, the block draws 101.86 mW at full
+load, 24.41 mW at quarter load and 1.60 mW at idle, against 120.19, 29.37 and 1.64 mW for release
+1.1 measured the same way; the standard cells take 85.30, 20.14 and 0.70 mW. The supply network
+and its drop limit are release 1.0's, and the static drop is 1.59% of the supply. The macro part of the saving rests on the kit's memory views, which charge
+every clock edge the same energy whether or not the memory is enabled. A compiled memory charges
+a deselected edge far less, so on a chip with compiled memories most of that saving would
+already be there without the gates, and the revision's advantage over release 1.1 would be
+smaller than these figures say.
+
+Release 1.3's figures come from run record r19 (``make signoff`` from a fresh clone); the
 targets and their results are in the README.

@@ -184,3 +184,58 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 107,267 placed
      - 15,207 placed
      - r14_release_1_1_at_1_2
+   * - r15
+     - fd89d9c
+     - placement and clock tree of the low-power revision, synthesis margins 60 and 30 ps
+     - -22.1 (60 ps), -13.0 (30 ps)
+     - -120.9, -59.5
+     - not timed
+     - not routed
+     - not routed
+     - 102,353 and 98,399 logic cells placed
+     - 16,932 and 16,701 synthesized with macros
+     - r15_lp_first_placement
+   * - r16
+     - f0f8814
+     - release 1.1's layout measured again with the memory outputs' activity, and its breakdown
+     - (release 1.1's)
+     - 0
+     - (release 1.1's)
+     - 0
+     - 0
+     - 107,267 placed
+     - 15,207 placed
+     - r16_lp_baseline
+   * - r17
+     - f0f8814
+     - the revision placed and routed at 60, 30, 0 and -30 ps of synthesis margin; power runs
+     - +9.2, +7.8, +7.3, +8.5 (flow, routed)
+     - 0
+     - +8.9, +2.3, +9.5, +8.4 ps (flow)
+     - 0
+     - not checked
+     - 96,277, 93,488, 89,658, 88,329 synthesized
+     - 16,932, 16,701, 16,425, 16,264 synthesized with macros
+     - r17_lp_synthesis_margin
+   * - r18
+     - bdf31ae
+     - whole sign-off of the 0 ps layout: failed the RTL check on memory gates below tap copies; fixed
+     - +13.6 (sign-off, before the fix)
+     - 0
+     - +9.1 ps (sign-off, before the fix)
+     - 0
+     - 0
+     - 100,011 placed
+     - 14,662 placed
+     - r18_lp_rtl_check
+   * - r19
+     - 91271a6
+     - release 1.3: clean make signoff of the low-power revision with the release bars, SIGNOFF PASS, own checks, memory clock check, power against release 1.1 and hand-off read-back pass
+     - +9.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 99,938 placed
+     - 14,641 placed
+     - r19_lp_release

@@ -7,18 +7,34 @@ ADST_ADST. Each candidate is transformed rows first, quantized with the frame's 
 priced in 1/512 bit from a cost table that firmware loads over AXI4-Lite, and the tree of least
 distortion plus lambda times rate is returned on a 96-bit result port with the kernel of every
 leaf. It is built as one flat ASAP7 macro with two SRAMs and five register files, at 943 ps
-(releases 1.0 and 1.1) and at 833 ps (release 1.2, the 1.2 GHz speed grade), and most of its
-clock is gated off when it is idle.
+(releases 1.0, 1.1 and 1.3) and at 833 ps (release 1.2, the 1.2 GHz speed grade), and most of its
+clock is gated off when it is idle. Release 1.3 gates every memory clock port as well.
 
-![Layout of release 1.2, the 1.2 GHz speed grade](doc/txs_1200.png)
+![Layout of release 1.3, the low-power revision](doc/txs_lp.png)
 
-The routed layout of release 1.2, the 1.2 GHz speed grade: the queue SRAMs in the northwest,
-the transpose register files at the centre and the node-cost file in the northeast, standard
-cells in grey, the M8 and M9 power mesh half transparent, the clock trunks and H-trees of `clk`
-and `axi_clk` in yellow, entering at the southwest corner, and the 51 spare groups in magenta.
-Residual pins are on the west edge, result pins on the east and AXI4-Lite and scan on the
-south, at release 1.0's places. `make readme-picture-grade` draws it from the grade's DEF;
-release 1.1's layout is in [doc/txs_eco.png](doc/txs_eco.png).
+The routed layout of release 1.3, the low-power revision of the 1.06 GHz part: the queue SRAMs
+in the northwest, the transpose register files at the centre and the node-cost file in the
+northeast, standard cells in grey, the M8 and M9 power mesh half transparent, the clock trunks
+and H-trees of `clk` and `axi_clk` in yellow, entering at the southwest corner, and the 51 spare
+groups in magenta. Residual pins are on the west edge, result pins on the east and AXI4-Lite and
+scan on the south, at release 1.0's places. `make readme-picture-lp` draws it from the
+revision's DEF; the layouts of releases 1.2 and 1.1 are in [doc/txs_1200.png](doc/txs_1200.png)
+and [doc/txs_eco.png](doc/txs_eco.png).
+
+**Release 1.3, the low-power revision of the 1.06 GHz part (`txs_lp`), SIGNOFF PASS.** Release 1.3
+is commit 91271a6: release 1.1's function with a clock gate on each of the twelve memory clock
+ports, in a new layout closed at 943 ps (`clk`) and 1886 ps (`axi_clk`), in release 1.0's
+outline with every pin at the same layer, shape and place and in the same order, so that it
+drops into the slot of releases 1.0 and 1.1. At full load it draws 101.86 mW at TT with the
+macros against release 1.1's 120.19 mW measured the same way (15.3% lower), and 85.30 mW in
+standard cells against 87.36 mW (2.4% lower); quarter load and idle are lower too. `make
+signoff` from a fresh clone of that commit (run r19) rebuilt the 1.0 layout and checked it against release 1.0's checksums, rebuilt release 1.1's
+layout and measured it again as the baseline, built the revision's copy and layout, and the
+sign-off command passed every check of `signoff/txs_lp.toml` with the release bars, its `frozen`
+check keeping the rebuilt 1.0 layout's ports, pins, pin order and outline; the project's own
+checks and their self-tests, the memory clock check over every bench run and its self-test, the
+power against release 1.1 and the judge's self-test, and the read-back of the 1.3 hand-off views
+all passed, in 94 minutes. No sign-off item is pending; what is open is listed below.
 
 **Release 1.2, the 1.2 GHz speed grade (`txs_1200`), SIGNOFF PASS.** Release 1.2 is commit
 b9723de: release 1.1's function in a new layout closed at 833 ps (`clk`) and 1666 ps
@@ -30,8 +46,8 @@ passed every check of `signoff/txs_1200.toml` with the release bars, its `frozen
 the rebuilt 1.0 layout's ports, pins, pin order and outline; the project's own checks and their
 self-tests on the grade's layout, its power against the ratios and the energy budget, the SLVT
 swap's self-test and the read-back of the 1.2 hand-off views all passed, in 88 minutes. No
-retiming was needed and no item is pending. The commits after b9723de change only documents
-and run records.
+retiming was needed. `make signoff-1.2` now repeats that run (release 1.3 made `make signoff`
+its own).
 
 **Release 1.1** is commit 70add3c, release 1.0 changed by a functional ECO on its
 routed layout: the queue's unit clock gate opens only on an accepted beat (`resid_valid &
@@ -43,9 +59,17 @@ and figures.
 
 **Release 1.0** is commit 14dc256, signed off by `make signoff` from a fresh clone in
 run r9. `make final` rebuilds its layout exactly (its netlist, LEF and SPEF equal run r9's in
-runs r12, r13 and r14), and `make signoff-1.0` repeats its sign-off; that target was not run
-again after release 1.2 changed the shared constraints and scripts, whose effect on release
-1.0 the rebuild check covers for the layout but not for the sign-off command's own run.
+runs r12, r13 and r14 and in release 1.3's run), and `make signoff-1.0` repeats its sign-off;
+that target was not run again after release 1.2 changed the shared constraints and scripts,
+whose effect on release 1.0 the rebuild check covers for the layout but not for the sign-off
+command's own run.
+
+Release 1.3 changed files that the earlier releases' builds read: the clock tree scripts (a
+branch for memory clock gates, which finds none in their netlists), the utilization check (an
+optional second netlist), the power scripts (the memory outputs' activity, off unless asked
+for) and the Makefile. `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` have not yet
+been run from release 1.3's commit; each takes about 90 minutes alone, and they are listed as
+open below.
 
 ## RTL freeze
 
@@ -56,40 +80,49 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 1.1's one change, the queue gate's accept term, is a patch in `eco/` that make applies to a
 copy, and its reason is run record r10, reason: a beat held on release 1.0's port kept the
 queue's clock running. Release 1.2 uses release 1.1's sources unchanged: `make grade-sources`
-applies the same patch to a copy under `build/grade`, and no retiming patch exists.
+applies the same patch to a copy under `build/grade`, and no retiming patch exists. Release
+1.3's one change, a clock gate on each memory clock port inside the memory wrappers, is
+`eco/txs_1_3.patch`, applied after release 1.1's patch to a copy under `build/lp` (`make
+lp-sources`); its reason is run record r16, where the kit's memory views spend about 16 mW of
+release 1.1's 120 mW on clock edges that neither read nor write.
 
 ## Targets and results
 
-Figures of release 1.2 come from run r13 (`make signoff` from a fresh clone of commit
+Figures of release 1.3 come from run r19 (`make signoff` from a fresh clone of commit
+91271a6), those of release 1.2 from run r13 (`make signoff` from a fresh clone of commit
 b9723de), those of release 1.1 from run r10 (commit 70add3c, repeated in runs r12 and r14) and
-those of release 1.0 from run r9. The run records are in `runs/`. Release 1.2's specification is
-release 1.0's at 833 and 1666 ps, with port budgets and the reset bound at the same share of the
-period, an energy budget at full load, and release 1.0's outline and pins.
+those of release 1.0 from run r9. The run records are in `runs/`. Release 1.3's specification is
+release 1.0's, with power targets of its own against release 1.1 and release 1.0's outline and
+pins. Release 1.2's is release 1.0's at 833 and 1666 ps, with port budgets and the reset bound
+at the same share of the period, an energy budget at full load, and release 1.0's outline and
+pins.
 
-| Target | Specification | Release 1.2 (r13) | Release 1.1 (r10) | Release 1.0 (r9) | From |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps (1.0, 1.1) or 833 ps (1.2), setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +12.6 ps over both modes and all corners | +22.6 ps | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
-| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +7.6 ps | +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
-| AXI4-Lite clock | 1886 ps (1.0, 1.1) or 1666 ps (1.2), synchronous with clk | met in the same run | met | met | sign-off `slack` |
-| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | the same | the same | sign-off `corners` |
-| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps, resets 943 ps; 1.2: 375, 333, 751 and 833 ps | met; port registers within 16 ps of the mean arrival | met, within 17 ps | the same | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 318.4 ps mean (sign-off); at SS the latest register at 343.4 ps (clk) and 336.1 ps (axi_clk), the latest macro clock pin at 340.0 ps (estimate) | 311.2 ps; at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
-| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 38.1 ps (sign-off); 40.1 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
-| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
-| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0; 1.2 at most 103.8 mW at full load (87.34 mW x 943/833 + 5%) | full 102.74 mW (139.69), quarter 24.05 mW (33.79), idle 0.83 mW (1.73); idle 0.8%, quarter 23.4%; 1.06 mW under the energy budget | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make grade-power`, `make eco-power`, `make power` |
-| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | 0 edges in all three cases on the grade's copy (power of the held window not measured on the grade's layout) | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make grade-gating`, `make eco-gating`, `make eco-power`, `make eco-reason` |
-| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | the same | 14 drain points | `make grade-gating`, `make eco-gating`, `make gating` |
-| SLVT cells | at most 28% | 0.14% (147 of 107,923 cells; 28,252 LVT) | 0% (RVT and LVT only) | 0% | `make vt-share` |
-| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 2.64% | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
-| Block interval | at most 384 cycles | 320 cycles | 320 cycles | 320 cycles | bench, `test=workload` |
-| Result latency | at most 512 cycles | 408 cycles | 408 cycles | 408 cycles | bench, every run |
-| Results | bit-exact against the model | all eleven runs pass on the grade's copy and both netlists, the bench's clock at 833 ps | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists | ten runs | sign-off `bench`, `gatesim` |
-| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
-| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2; 1.2: release 1.0's outline, pins and pin order | release 1.0's: die 236.412 x 147.960 um (34,979.5 um2), every port, pin shape and place and the pin order kept; 53.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (54.7% of the grade's own) | die 34,979.5 um2, 52.3% cell utilization with the spares | 52.0% | sign-off `frozen` (1.2) and goal `die_area_um2`, `make utilization` |
-| ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | (a new layout) | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
-| Spare cells | release 1.1's groups, one a 25 x 25 um tile, fixed, off the tree and chains | 51 groups of 12 cells (612), placed before the cells, 51 spare flops passed over by the stitch and exempted by the checks | 51 groups of 12 | none | `make grade-final`, `make check-floorplan`, `make gated-flops` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 and 1.2 with the spare list | written and read back: every port within 5 ps of the routed block or explained (2 explained), LEF as the layout | written and read back | the same, without the spare list | `make grade-handoff`, `make eco-handoff` |
-| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 96,780 after synthesis, 107,923 placed, 612 of them spares | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
+| Target | Specification | Release 1.3 (r19) | Release 1.2 (r13) | Release 1.1 (r10) | Release 1.0 (r9) | From |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 943 ps (1.0, 1.1) or 833 ps (1.2), setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +9.8 ps over both modes and all corners | worst setup slack +12.6 ps over both modes and all corners | +22.6 ps | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
+| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +10.1 ps | worst hold slack +7.6 ps | +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
+| AXI4-Lite clock | 1886 ps (1.0, 1.1) or 1666 ps (1.2), synchronous with clk | met in the same run | met in the same run | met | met | sign-off `slack` |
+| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | the same | the same | sign-off `corners` |
+| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps, resets 943 ps; 1.2: 375, 333, 751 and 833 ps | met; port registers within 16 ps of the mean arrival | met; port registers within 16 ps of the mean arrival | met, within 17 ps | the same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 311.6 ps mean (sign-off); at SS the latest register at 343.6 ps (clk) and 334.9 ps (axi_clk), the latest macro clock pin at 325.2 ps (estimate), each behind its own memory gate | 318.4 ps mean (sign-off); at SS the latest register at 343.4 ps (clk) and 336.1 ps (axi_clk), the latest macro clock pin at 340.0 ps (estimate) | 311.2 ps; at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
+| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 42.7 ps (sign-off); 45.9 ps over every register and macro clock pin of clk at SS | 38.1 ps (sign-off); 40.1 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
+| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
+| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0; 1.2 at most 103.8 mW at full load (87.34 mW x 943/833 + 5%) | full 85.30 mW (101.86), quarter 20.14 mW (24.41), idle 0.70 mW (1.60), with the memory outputs' activity; idle 0.8%, quarter 23.6%; against release 1.1 measured the same way (87.36, 120.19; 20.65, 29.37; 0.74, 1.64 mW): standard cells -2.4% and total -15.3% at full load, quarter and idle totals lower | full 102.74 mW (139.69), quarter 24.05 mW (33.79), idle 0.83 mW (1.73); idle 0.8%, quarter 23.4%; 1.06 mW under the energy budget | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make grade-power`, `make eco-power`, `make power` |
+| Power against release 1.1 | at TT with the memory outputs' activity, against release 1.1's layout measured the same way: total at full load at least 12% lower, standard cells at full load at least 1% lower, quarter-load and idle totals no higher | total 101.86 mW against 120.19 mW (-15.3%), standard cells 85.30 against 87.36 mW (-2.4%), quarter 24.41 against 29.37 mW, idle 1.600 against 1.642 mW | not measured so | the baseline: 87.36 mW (120.19), 20.65 mW (29.37), 0.74 mW (1.64) (run r16) | | `make lp-baseline lp-power`, `scripts/lp_power_judge.py` |
+| Memory clock gating | an edge at each memory clock port exactly in the cycles that read or write through it | 12 ports over the eleven bench runs: 447,939 accesses, each with its edge, and no edge without an access | no memory clock gates | no memory clock gates: an edge in every cycle of the unit's clock, 25% to 58% of them with an access in the workload run | the same as 1.1 | `make memory-clock`, `make memory-clock-selftest` |
+| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | 0 edges in all three cases on the revision's copy (power of the held window not measured on its layout) | 0 edges in all three cases on the grade's copy (power of the held window not measured on the grade's layout) | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make grade-gating`, `make eco-gating`, `make eco-power`, `make eco-reason` |
+| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | all 563 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | the same | 14 drain points | `make grade-gating`, `make eco-gating`, `make gating` |
+| SLVT cells | at most 28% | 0% (RVT and LVT only; 21,483 LVT of 99,938 cells) | 0.14% (147 of 107,923 cells; 28,252 LVT) | 0% (RVT and LVT only) | 0% | `make vt-share` |
+| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 1.59% | 2.64% | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
+| Block interval | at most 384 cycles | 320 cycles | 320 cycles | 320 cycles | 320 cycles | bench, `test=workload` |
+| Result latency | at most 512 cycles | 408 cycles | 408 cycles | 408 cycles | 408 cycles | bench, every run |
+| Results | bit-exact against the model | all eleven runs pass on the revision's copy and both netlists | all eleven runs pass on the grade's copy and both netlists, the bench's clock at 833 ps | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists | ten runs | sign-off `bench`, `gatesim` |
+| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
+| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2; 1.2: release 1.0's outline, pins and pin order | release 1.0's: die 34,979.5 um2, every port, pin shape and place and the pin order kept; 50.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (52.5% of the revision's own) | release 1.0's: die 236.412 x 147.960 um (34,979.5 um2), every port, pin shape and place and the pin order kept; 53.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (54.7% of the grade's own) | die 34,979.5 um2, 52.3% cell utilization with the spares | 52.0% | sign-off `frozen` (1.2) and goal `die_area_um2`, `make utilization` |
+| ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | (a new layout) | (a new layout) | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
+| Spare cells | release 1.1's groups, one a 25 x 25 um tile, fixed, off the tree and chains | 51 groups of 12 cells (612), as in release 1.2 | 51 groups of 12 cells (612), placed before the cells, 51 spare flops passed over by the stitch and exempted by the checks | 51 groups of 12 | none | `make grade-final`, `make check-floorplan`, `make gated-flops` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 and 1.2 with the spare list | written and read back: every port within 5 ps of the routed block or explained (10 explained), LEF as the layout | written and read back: every port within 5 ps of the routed block or explained (2 explained), LEF as the layout | written and read back | the same, without the spare list | `make grade-handoff`, `make eco-handoff` |
+| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 89,651 after synthesis, 99,938 placed, 612 of them spares | 96,780 after synthesis, 107,923 placed, 612 of them spares | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
 
 The core is 33,338 um2 and the die 34,980 um2. The design is about twice the specification's
 estimate, because the two transforms each take a beat of any size and kernel every cycle; the
@@ -99,18 +132,40 @@ cells and flops. This is a corrected estimate, not a miss.
 ## What is closed and what is open
 
 Closed: release 1.0 as signed off in run r9; release 1.1 as signed off in run r10 and again
-in runs r12 and r14; and release 1.2, the 1.2 GHz speed grade: the mode files with the grade's
-port budgets and reset bound, the flow configuration with pins placed from release 1.0's layout, spare groups,
-scan chains stitched to the fixed pins, size and threshold recovery and the SLVT swaps with
-their budgets and hold guard, the grade's sign-off configuration with its design description,
-frozen table, goals and faults, the own checks, power with the energy budget, the swap's
-self-test and the hand-off on the grade's layout, and the five cases of the review of the
-release 1.2 speed-grade plan (design review, section Review of the release 1.2 speed-grade
-plan).
+in runs r12 and r14; release 1.2, the 1.2 GHz speed grade, as signed off in run r13; and release
+1.3, the low-power revision: the measurement of release 1.1 with the memory outputs' activity
+and its breakdown (run r16), the memory clock gates' patch, the memory clock check over every
+bench run with its two planted faults, the clock tree step's handling of the gates, the
+revision's flow configuration with pins from release 1.0's layout, spare groups, size recovery
+after placement and threshold recovery after routing, the synthesis margin from placed runs
+(run r17), the sign-off configuration with its design description, frozen table, goals and five
+faults, the own checks, the power against release 1.1 with its judge and self-test, the hand-off
+views with their read-back, and the three cases of the review of the release 1.3 plan (design
+review, section Review of the release 1.3 low-power plan).
 
-Open: nothing. No item is pending, so `signoff/pending` does not exist at this commit.
+Open: `make signoff-1.2`, `make signoff-1.1` and `make signoff-1.0` have not been run from
+release 1.3's commit, although release 1.3 changed files that their builds read; the 1.0 rebuild
+check of release 1.3's run covers release 1.0's layout only. No sign-off item is pending, so
+`signoff/pending` does not exist at this commit.
 
 Weaknesses found along the way and left as they are:
+
+- release 1.3's idle total is 2.6% under release 1.1's (1.600 against 1.642 mW). At idle the
+  free-running top of the clock tree and the residual input path, on which the bench drives
+  random data with `resid_valid` low, make up most of the standard cells' share, and both moved
+  by up to 0.1 mW from layout to layout in run r17: the layout with -30 ps of synthesis margin
+  came out 0.003 mW over the bar. A layout change can cost this margin;
+- release 1.3's macro saving (16.6 mW at full load) rests on the kit's memory views, which
+  charge every clock edge the same energy, enabled or not; a compiled memory charges a
+  deselected edge far less, so with compiled memories most of it would not appear;
+- release 1.3 keeps 6.4 ps of the 350 ps insertion limit at its latest register (343.6 ps at
+  SS), and 9.8 ps of setup and 10.1 ps of hold slack;
+- the revision's flow prints its power estimates from the kit's memory views, on which the
+  memory outputs' activity does not propagate, and its recovery lines begin with `SLVT`, from
+  the report procedure shared with the speed grade; the judged figures come from the power runs;
+- the memory clock check counts in the cycles of each wrapper's own clock, so an access while
+  the unit's clock is stopped would be seen neither by the memory nor by the check; it works on
+  the zero-delay RTL and copy only;
 
 - the grade closes with little margin: setup +12.6 ps at SS and hold +7.6 ps at FF at 833 ps,
   standard cells at full load 102.74 mW against the 103.8 mW budget, and clock insertion at
@@ -144,9 +199,10 @@ Weaknesses found along the way and left as they are:
 - the spare flops are on no clock tree or scan chain, so a metal-only change that uses one
   must take its clock from a nearby leaf net and check its skew and hold;
 - the power figures propagate activity through the logic from register and gate activity,
-  without glitches, and the nets from the memories' read data carry none, so the full-load
-  figure is an estimate (the ratios are what is judged). The macros' power comes from the
-  kit's typical placeholder views and is well above the 13.5 mW that the IR-drop budget
+  without glitches, and in releases 1.0 to 1.2 the nets from the memories' read data carry
+  none (release 1.3's runs and its baseline take it from the bench), so the full-load figure
+  is an estimate. The macros' power comes from the kit's typical placeholder views and is well
+  above the 13.5 mW that the IR-drop budget
   assumes for them;
 - the macros have only typical timing views, so every macro path and the macro clock pins'
   share of the insertion figures are estimates, with a 10% derate on the macro paths;
@@ -175,49 +231,59 @@ the clock-gating bench), then the same checks but coverage on release 1.1's patc
 that reverts the accept term), the lock and design checks of the speed grade's configuration
 (`make grade-function`, `signoff/txs_1200.toml`; its sources are release 1.1's, whose bench,
 mutants and faults stand for them, and a retiming patch of the grade would add those checks on
-its copy), the model self-test, the clock-gating bench, synthesis and placement, the early
+its copy), the lock and design checks and the testbench on the low-power revision's copy
+(`make lp-function`, `signoff/txs_lp.toml`), the model self-test, the clock-gating bench, synthesis and placement, the early
 sign-off check on the placed DEF, equivalence of the placed netlist with the RTL, and the
 project's own checks on the placed layout with their self-tests (floorplan and scan plan,
 utilization, the four-state reset simulation, the gated-flop and SLVT shares, the power ratio
 script).
 
-`make signoff` builds and judges release 1.2 from a clean build: the 1.0 layout (`make final`)
-and its check against run record r9 (`make eco-base`), the grade's copy (`make grade-sources`),
-its pin table from the rebuilt 1.0 layout, bench activity at 833 ps, synthesis and layout
-(`make grade-final`), the sign-off command on `signoff/txs_1200.toml` with the release bars,
-the own checks and their self-tests on the grade's layout (`make grade-checks
-grade-checks-selftest`), its power with the ratios and the energy budget and that check's
-self-test (`make grade-power grade-power-selftest`), the routed SLVT swap's self-test (`make
-grade-swap-selftest`), and the 1.2 hand-off views with their read-back (`make grade-handoff`,
-then `handoff-check` and `handoff-check-selftest` on them); every part runs, and the target
-names the parts that failed. `make signoff-1.1` repeats release 1.1's sign-off (the 1.0 layout,
-the ECO stage, the command on `signoff/txs_eco.toml`, its own checks, power, self-tests, reason
-run and hand-off), and `make signoff-1.0` release 1.0's on the rebuilt 1.0 layout.
+`make signoff` builds and judges release 1.3 from a clean build: the 1.0 layout (`make final`),
+release 1.1's ECO layout with the check of the 1.0 rebuild against run record r9 (`make
+eco-sources eco`), release 1.1 measured again with the memory outputs' activity (`make
+lp-baseline`), the revision's copy (`make lp-sources`), its pin table from the rebuilt 1.0
+layout, bench activity, synthesis and layout (`make lp-final`), the sign-off command on
+`signoff/txs_lp.toml` with the release bars, the own checks and their self-tests on the
+revision's layout (`make lp-checks lp-checks-selftest`), the memory gates' figures (`make
+lp-gate-figures`), the memory clock check and its self-test (`make memory-clock
+memory-clock-selftest`), its power with the ratios and the judge against the baseline and their
+self-tests (`make lp-power lp-power-selftest`), and the 1.3 hand-off views with their read-back
+(`make lp-handoff`, then `handoff-check` and `handoff-check-selftest` on them); every part runs,
+and the target names the parts that failed. `make signoff-1.2` repeats release 1.2's sign-off
+(the 1.0 layout, the grade's layout, the command on `signoff/txs_1200.toml`, its checks, power,
+swap self-test and hand-off), `make signoff-1.1` release 1.1's (the 1.0 layout, the ECO stage,
+the command on `signoff/txs_eco.toml`, its own checks, power, self-tests, reason run and
+hand-off), and `make signoff-1.0` release 1.0's on the rebuilt 1.0 layout.
 
 Other targets: `make bench`, `make units` and `make gating` (simulation), `make eco-bench`,
 `make eco-gating` and `make eco-gating-base` (the patched benches, the last on the 1.0 RTL),
-`make grade-gating` (the clock-gating bench on the grade's copy), `make synth`, `make
+`make grade-gating` and `make lp-gating` (the clock-gating bench on the grade's and the
+revision's copies), `make lp-bench` (every bench run on the revision's copy), `make lp-place`,
+`make lp-place-figures`, `make lp-cts` and `make lp-cts-figures` (the revision to placement and
+to its clock tree, with their figures), `make synth`, `make
 floorplan`, `make place`, `make early`, `make equiv`, `make final` (clock tree, routing with its
 ECO stage, GDS), `make grade-place` and `make grade-place-figures` (the grade to placement, and
 its figures before and after the swap), `make checks` and `make checks-selftest` (the own checks
 on the final 1.0 layout), `make power`, `make handoff`, `make handoff-check` and `make
 handoff-check-selftest` (release 1.0's views), `make readme-picture`, `make
-readme-picture-eco` and `make readme-picture-grade`.
+readme-picture-eco`, `make readme-picture-grade` and `make readme-picture-lp`.
 
 The project needs these installed tools:
 
 - `signoff`, the project's sign-off command, configured in `signoff/txs.toml` (release 1.0),
-  `signoff/txs_eco.toml` (release 1.1) and `signoff/txs_1200.toml` (release 1.2);
+  `signoff/txs_eco.toml` (release 1.1), `signoff/txs_1200.toml` (release 1.2) and
+  `signoff/txs_lp.toml` (release 1.3);
 - the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   with their versions and the step each runs;
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3,
   GNU patch and ImageMagick.
 
-Build products go to `build/`, which starts empty. From a fresh clone of commit b9723de,
-with an empty home folder, `.ci/run` and its landing test took 13 minutes on 15 cores
+Build products go to `build/`, which starts empty. From a fresh clone of commit 91271a6,
+with an empty home folder, `.ci/run` and its landing test took 14 minutes on 15 cores
 while a release run shared the machine, and `make signoff` from a fresh clone of commit
-b9723de took 88 minutes (run r13); `make signoff-1.1` from fresh clones of commits 7b6fdca
-and b9723de took 104 and 91 minutes (runs r12 and r14).
+91271a6 took 94 minutes (run r19). `make signoff-1.2` from a fresh clone of commit b9723de
+took 88 minutes (run r13, then named `make signoff`); `make signoff-1.1` from fresh clones of
+commits 7b6fdca and b9723de took 104 and 91 minutes (runs r12 and r14).
 
 ## Layout of the repository
 
@@ -227,9 +293,9 @@ and b9723de took 104 and 91 minutes (runs r12 and r14).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model package and its self-test |
 | `tb/` | top testbench, clock-gating bench, four-state reset bench, unit benches, macro and cell models |
-| `eco/` | release 1.1's patch of the RTL, testbench and interface specification, and its design description |
+| `eco/` | release 1.1's patch of the RTL, testbench and interface specification, release 1.3's patch of the memory wrappers, and the design descriptions of both |
 | `grade/` | the design description of release 1.2, the 1.2 GHz speed grade |
-| `tests/` | inputs of the project's own checks, and the planted faults of the sign-off command's `faults` check |
+| `tests/` | inputs of the project's own checks, the memory clock check's monitor, and the planted faults of the sign-off command's `faults` check |
 | `constraints/` | timing constraints by mode, release 1.0's and the speed grade's mode files |
 | `flow/` | flow settings and layout scripts |
 | `signoff/` | sign-off configuration and locked limits, and the pending items while any are open |
