@@ -543,7 +543,7 @@ cases failed, and each was fixed in the plan before the revision's flow was writ
      - Every run of the locked testbench bit-exact on the patched RTL and on the revision's
        netlists (the command's ``bench`` and ``gatesim`` checks); the memory clock check over
        every bench run, which fails on a registered enable (planted fault
-       ``lp_memory_access_dropped``); the twelve enable slacks in run records r15 and r16.
+       ``lp_memory_access_dropped``); the twelve enable slacks in run records r15 and r19.
    * - L3
      - The plan's 2% standard-cell target had no measure that reaches it. The memory gates
        change the standard cells by about 0.1 mW, and the size and threshold recoveries gave

@@ -82,7 +82,7 @@ Both placements are within 2.4% of the period at SS, inside the 5% at which rout
 placement the two differ by 0.06 mW, less than the placement's own uncertainty against routing,
 so the placed figures do not decide the margin. In release 1.2 at 833 ps the 30 ps synthesis came
 out 3.6 mW higher after routing. Both were therefore routed, and the routed power at full load
-decides (run record r16).
+decides (run record r17).
 
 Memory clock gates
 ------------------
