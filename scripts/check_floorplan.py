@@ -7,6 +7,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from flow_settings import number, read_settings  # noqa: E402
+
 # specification's floorplan
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
@@ -45,17 +48,6 @@ def report(ok, name, text):
     global failures
     failures += 0 if ok else 1
     print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
-
-
-def read_settings(path):
-    settings = {}
-    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*(?::=|\?=|=)\s*(.*?)\s*$")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line.split("#")[0])
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def read_lefs(directory):
@@ -133,8 +125,19 @@ def check_settings(settings):
 
     report(settings.get("TXS_ASPECT") == str(ASPECT), "outline setting",
            f"TXS_ASPECT {settings.get('TXS_ASPECT')} (specification {ASPECT})")
-    report(settings.get("TXS_UTILIZATION") == str(UTILIZATION), "utilization setting",
-           f"TXS_UTILIZATION {settings.get('TXS_UTILIZATION')} (specification {UTILIZATION})")
+    # A derivative's outline comes from a starting utilization of its own, no lower than its area
+    # goal admits; every other configuration keeps the specification's.
+    if "TXS_MIN_UTILIZATION" in settings:
+        try:
+            utilization, lowest = number(settings, "TXS_UTILIZATION"), number(settings, "TXS_MIN_UTILIZATION")
+            ok = lowest <= utilization < 100
+        except ValueError:
+            ok = False
+        report(ok, "utilization setting", f"TXS_UTILIZATION {settings.get('TXS_UTILIZATION')} (at least "
+               f"TXS_MIN_UTILIZATION {settings.get('TXS_MIN_UTILIZATION')}, the area goal's)")
+    else:
+        report(settings.get("TXS_UTILIZATION") == str(UTILIZATION), "utilization setting",
+               f"TXS_UTILIZATION {settings.get('TXS_UTILIZATION')} (specification {UTILIZATION})")
 
     top, bottom = layer("MAX_ROUTING_LAYER"), layer("MIN_ROUTING_LAYER")
     report(top == TOP_SIGNAL_LAYER and bottom is not None and bottom <= top, "routing layers",
@@ -174,7 +177,30 @@ def check_outline(design, sites):
     return (min(e[0] for e in edges), min(e[1] for e in edges), max(e[2] for e in edges), max(e[3] for e in edges))
 
 
-def check_macros(design, masters, core):
+def check_column(boxes, core, settings, halo, row_height):
+    """The transpose column with its halos against the configuration's height, and centred on its
+    placed height, which grows with the gaps between the files."""
+    try:
+        limit = number(settings, "TXS_COLUMN_MAX_HEIGHT")
+    except ValueError as error:
+        report(False, "transpose column height", str(error))
+        return
+    if len(boxes) != 4 or not halo:
+        report(False, "transpose column height", f"{len(boxes)} register files under u_transform_engine., "
+               f"halo {'read' if halo else 'unreadable'}")
+        return
+    bottom, top = min(b[1] for b in boxes), max(b[3] for b in boxes)
+    height = top - bottom + 2 * halo[1]
+    report(height <= limit + 1e-6, "transpose column height",
+           f"{top - bottom:.3f} um placed, {height:.3f} um with the halos of {halo[1]} um above and below "
+           f"(at most TXS_COLUMN_MAX_HEIGHT {limit:g} um)")
+    offset = (bottom + top - core[1] - core[3]) / 2
+    report(abs(offset) <= row_height + 1e-6, "transpose column centre",
+           f"centre of {bottom:.3f} to {top:.3f} um is {offset:+.3f} um from the core's vertical centre "
+           f"(within one row, {row_height:g} um)")
+
+
+def check_macros(design, masters, core, settings, halo, row_height):
     macros = {name: c for name, c in design["components"].items() if masters[c[0]][0] == "BLOCK"}
     counts = defaultdict(int)
     for component in macros.values():
@@ -226,6 +252,8 @@ def check_macros(design, masters, core):
                f"{x_offset:+.1f}, {y_offset:+.1f} um from the core's (within {CENTRE_TOLERANCE:.0%} of the core)")
     else:
         report(False, "transpose region", f"{len(boxes)} register files under u_transform_engine.")
+    if "TXS_COLUMN_MAX_HEIGHT" in settings:
+        check_column(boxes, core, settings, halo, row_height)
 
     # node costs, east
     node_costs = group("fakeregfile_64x64", "u_cost_engine.")
@@ -412,7 +440,7 @@ def main():
         settings = read_settings(arguments.config)
         masters, sites = read_lefs(arguments.lef_dir)
         design = read_def(arguments.def_file)
-    except (OSError, AttributeError) as error:
+    except (OSError, AttributeError, ValueError) as error:
         report(False, "inputs", f"cannot read: {error}")
         return 1
     unknown = sorted({c[0] for c in design["components"].values()} - set(masters))
@@ -424,7 +452,8 @@ def main():
 
     halo = check_settings(settings)
     core = check_outline(design, sites)
-    macro_boxes = check_macros(design, masters, core)
+    row_height = sites[design["rows"][0][0]][1]
+    macro_boxes = check_macros(design, masters, core, settings, halo, row_height)
     check_pins(design)
     check_cells(design, masters, core, macro_boxes, halo)
     check_scan(design, masters)

@@ -41,6 +41,15 @@ def edit(text, command):
             text = text.replace("END DESIGN", "SCANCHAINS 0 ;\nEND SCANCHAINS\n\nEND DESIGN")
         return text
 
+    if kind == "lift":
+        # every component under a prefix with the given master, moved up by the same distance
+        master, distance = values[0], int(float(values[1]) * units)
+        pattern = re.compile(rf"^(\s*- {quoted}\S* {re.escape(master)} \+ \w+ \( -?\d+ )(-?\d+)( \) \w+)", re.M)
+        text, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + distance}{m.group(3)}", text)
+        if not count:
+            raise AttributeError(f"no {master} under {name}")
+        return text
+
     component = re.compile(rf"^(\s*- {quoted} \S+ \+ )(\w+) \( (-?\d+) (-?\d+) \) (\w+)", re.M)
     match = component.search(text)
     status, x, y, orientation = match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)
@@ -50,11 +59,34 @@ def edit(text, command):
         status = values[0]
     elif kind == "move":
         x += int(float(values[0]) * units)
+        y += int(float(values[1]) * units) if len(values) > 1 else 0
     elif kind == "halo":
         cell = re.search(r"^\s*- (\S+) (INVx\S+) \+ PLACED \( -?\d+ -?\d+ \) \w+", text, re.M)
         moved = f"{cell.group(0).split(' + ')[0]} + PLACED ( {x - units} {y + 5 * units} ) N"
         return text.replace(cell.group(0), moved)
     return component.sub(lambda m: f"{m.group(1)}{status} ( {x} {y} ) {orientation}", text, count=1)
+
+
+def settings_copy(config, command, path):
+    """A configuration that includes the given one and then sets each 'setting NAME VALUE' of the
+    command; the given one when the command sets nothing."""
+    settings = [part.split()[1:] for part in command.split(" + ") if part.split()[0] == "setting"]
+    if not settings:
+        return config
+    # real paths, since the build folder may be a link and ".." follows the link's target
+    relative = os.path.relpath(os.path.realpath(config), os.path.dirname(os.path.realpath(path)))
+    with open(path, "w") as handle:
+        handle.write(f"include $(dir $(DESIGN_CONFIG)){relative}\n")
+        handle.writelines(f"export {name} = {value}\n" for name, value in settings)
+    return path
+
+
+def edit_layout(text, command):
+    """The DEF edits of a command, parts joined by ' + '; settings are left to settings_copy."""
+    for part in command.split(" + "):
+        if part.split()[0] != "setting":
+            text = edit(text, part)
+    return text
 
 
 def spare_flops(text, command):
@@ -90,26 +122,30 @@ def main():
     for index, (name, command, check) in enumerate(faults):
         path = os.path.join(arguments.out, f"fault_{index}.def")
         try:
-            damaged = edit(original, command.strip())
+            damaged = edit_layout(original, command.strip())
         except AttributeError:
             print(f"FAIL fault '{name.strip()}': {command.strip()} finds nothing to change in the DEF")
             passed = False
             continue
         with open(path, "w") as handle:
             handle.write(damaged)
-        code, output = run(path, arguments.config)
+        config = settings_copy(arguments.config, command.strip(), os.path.join(arguments.out, f"fault_{index}.mk"))
+        code, output = run(path, config)
+
+        # a fault that only sets a variable leaves the DEF as it was
+        changed = damaged != original or config != arguments.config
 
         # a control ends in FLOORPLAN PASS and prints the named line
         outcome, _, line = check.strip().partition(" ")
         # {spares}: the spare flops of the DEF with the one that the edit adds
         line = line.replace("{spares}", str(spare_flops(original, command.strip())))
         if outcome == "pass":
-            ok = damaged != original and code == 0 and line in output
+            ok = changed and code == 0 and line in output
             passed &= ok
             print(f"{'PASS' if ok else 'FAIL'} control '{name.strip()}': {command.strip()}, check exits {code}, "
                   f"'{line}' {'printed' if line in output else 'not printed'}")
             continue
-        caught = damaged != original and code == 1 and f"FAIL {check.strip()}:" in output
+        caught = changed and code == 1 and f"FAIL {check.strip()}:" in output
         passed &= caught
         print(f"{'PASS' if caught else 'FAIL'} fault '{name.strip()}': {command.strip()}, check exits {code}, "
               f"'{check.strip()}' {'fails' if f'FAIL {check.strip()}:' in output else 'does not fail'}")

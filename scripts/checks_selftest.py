@@ -147,6 +147,48 @@ def add_cells(text, percent, lef_dir):
     return re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count} ;", text, count=1, flags=re.M)
 
 
+def percent_of(value, config):
+    """A percentage, or 'density+N': N points over the configuration's placement density."""
+    if value.startswith("density+"):
+        return utilization.read_targets(config)[1] + float(value[len("density+"):])
+    return float(value)
+
+
+# edits of a configuration, which the copy includes before its own lines
+CONFIG_EDITS = ("setting", "density-under-row-fill", "config-line")
+
+
+def density_under_row_fill(arguments):
+    """A placement density between the layout's cell utilization and its row fill, in the open
+    ranges, so that only the row fill is over it."""
+    masters, sites = utilization.read_lefs(arguments.lef_dir)
+    units, rows, placed, _ = utilization.read_def(arguments.def_file)
+    box, _ = utilization.core_box(units, rows, sites)
+    kinds = utilization.placed_areas(placed, masters)
+    cell_pct = 100.0 * kinds["cells"] / ((box[2] - box[0]) * (box[3] - box[1]) - kinds["macros"])
+    row_pct = 100.0 * kinds["cells"] / utilization.row_area(units, rows, sites)
+    density = round((cell_pct + row_pct) / 200.0, 4)
+    if not cell_pct < 100.0 * density < row_pct:
+        raise ValueError(f"no density between {cell_pct:.2f}% and {row_pct:.2f}%")
+    return f"export PLACE_DENSITY = {density}"
+
+
+def config_copy(edit, out, arguments):
+    """A configuration that includes the given one and then changes it."""
+    kind, *values = edit.split()
+    if kind == "setting":
+        line = f"export {values[0]} = {' '.join(values[1:])}"
+    elif kind == "density-under-row-fill":
+        line = density_under_row_fill(arguments)
+    else:
+        line = edit[len(kind):].strip()
+    # real paths, since the build folder may be a link and ".." follows the link's target
+    relative = os.path.relpath(os.path.realpath(arguments.config), os.path.dirname(os.path.realpath(out)))
+    with open(out, "w") as handle:
+        handle.write(f"include $(dir $(DESIGN_CONFIG)){relative}\n{line}\n")
+    return out
+
+
 def truncate(text, percent):
     return text[:int(len(text) * percent / 100.0)]
 
@@ -169,7 +211,9 @@ def damaged_copy(source, edit, out, arguments):
     elif kind == "shrink-rows":
         damaged = shrink_rows(original, float(values[0]))
     elif kind == "add-cells":
-        damaged = add_cells(original, float(values[0]), arguments.lef_dir)
+        damaged = add_cells(original, percent_of(values[0], arguments.config), arguments.lef_dir)
+    elif kind == "break-row":
+        damaged = re.sub(r"^(ROW \S+ \S+ -?\d+) .*$", r"\1 ;", original, count=1, flags=re.M)
     elif kind == "truncate":
         damaged = truncate(original, float(values[0]))
     else:
@@ -194,10 +238,12 @@ def command(check, edit, index, arguments):
         return [python, os.path.join(SCRIPTS, "vt_share.py"),
                 damaged_copy(arguments.def_file, edit, base + ".def", arguments)], environment
     if check == "utilization":
-        return [python, os.path.join(SCRIPTS, "utilization.py"),
-                damaged_copy(arguments.def_file, edit, base + ".def", arguments),
-                "--netlist", arguments.synth_netlist, "--config", arguments.config,
-                "--lef-dir", arguments.lef_dir], environment
+        if edit.split()[0] in CONFIG_EDITS:
+            def_file, config = arguments.def_file, config_copy(edit, base + ".mk", arguments)
+        else:
+            def_file, config = damaged_copy(arguments.def_file, edit, base + ".def", arguments), arguments.config
+        return [python, os.path.join(SCRIPTS, "utilization.py"), def_file, "--netlist", arguments.synth_netlist,
+                "--config", config, "--lef-dir", arguments.lef_dir], environment
     if check == "power-ratio":
         kind, *logs = edit.split()
         if kind != "logs" or len(logs) != 3:
