@@ -2,8 +2,9 @@
 #   checks           every check in CHECKS on the final layout, or on the placed one with CHECKS_LAYOUT=place
 #   checks-selftest  every self-test in CHECKS_SELFTESTS: damaged copies and written inputs that must fail
 #   xcheck           Poppy, four-state run of tb/txs_xcheck_tb.sv on the RTL and on the layout's netlist
-#   check-floorplan  the layout's DEF and flow/config.mk against the floorplan and scan plan
-#   utilization      starting utilization of the outline and cell utilization of the layout
+#   check-floorplan  the layout's DEF and its flow configuration against the floorplan and scan plan
+#   utilization      starting utilization of the outline, cell utilization and row fill of the layout
+#   residual-wires   wire from each residual pin to its input registers against a reference layout
 #   gated-flops      flops behind clock gates in the layout's netlist
 #   vt-share         SLVT cells in the layout's DEF
 #   handoff-check    the hand-off views read back against the routed layout, and its self-test
@@ -14,6 +15,7 @@ CHECKS_LAYOUT ?= final
 CHECKS_RTL ?= rtl/txs_pkg.sv $(filter-out rtl/txs_pkg.sv,$(wildcard rtl/*.sv))
 CHECKS_SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/txs.v
 CHECKS_DEF ?= $(CHECKS_FLOW)/txs_$(CHECKS_LAYOUT).def
+CHECKS_CONFIG ?= flow/config.mk
 FLOW_HOME ?= /opt/orfs/flow
 
 # The placed layout has no netlist of its own, so the synthesized one stands in for it there.
@@ -105,15 +107,16 @@ xcheck-selftest: $(XCHECK_CELLS)/models.txt
 	[ $$status -eq 0 ] && echo "SELFTEST PASS" || { echo "SELFTEST FAIL"; exit 1; }
 
 check-floorplan:
-	python3 scripts/check_floorplan.py $(CHECKS_DEF) --config flow/config.mk
+	python3 scripts/check_floorplan.py $(CHECKS_DEF) --config $(CHECKS_CONFIG)
 
 # The floorplan's faults are planted in the placed DEF even for the final layout: they are the same
 # in both, and eight reads of the routed DEF's wiring take minutes.
 check-floorplan-selftest:
-	python3 scripts/check_floorplan_selftest.py $(CHECKS_FLOW)/txs_place.def --out $(CHECKS_BUILD)/faults
+	python3 scripts/check_floorplan_selftest.py $(CHECKS_FLOW)/txs_place.def --config $(CHECKS_CONFIG) \
+	  --out $(CHECKS_BUILD)/faults
 
 utilization:
-	python3 scripts/utilization.py $(CHECKS_DEF) --netlist $(CHECKS_SYNTH_NETLIST) --config flow/config.mk \
+	python3 scripts/utilization.py $(CHECKS_DEF) --netlist $(CHECKS_SYNTH_NETLIST) --config $(CHECKS_CONFIG) \
 	  $(if $(CHECKS_OWN_NETLIST),--own-netlist $(CHECKS_OWN_NETLIST))
 
 gated-flops:
@@ -132,7 +135,7 @@ vt-share:
 
 # damaged copies of the layout from tests/cases/checks_faults.txt
 CHECKS_SELFTEST_RUN = python3 scripts/checks_selftest.py --out $(CHECKS_BUILD)/selftest --def-file $(CHECKS_DEF) \
-  --netlist $(CHECKS_NETLIST) --synth-netlist $(CHECKS_SYNTH_NETLIST)
+  --netlist $(CHECKS_NETLIST) --synth-netlist $(CHECKS_SYNTH_NETLIST) --config $(CHECKS_CONFIG)
 
 utilization-selftest:
 	$(CHECKS_SELFTEST_RUN) --check utilization
@@ -142,6 +145,48 @@ gated-flops-selftest:
 
 vt-share-selftest:
 	$(CHECKS_SELFTEST_RUN) --check vt-share
+
+# Wire from each residual input pin through buffers and inverters to its registers (openroad),
+# against a reference layout. The self-test mirrors one residual pin onto the east edge in a copy of
+# the layout, which must fail against the layout itself. A configuration adds these to CHECKS.
+RESIDUAL_DEF ?= $(CHECKS_DEF)
+RESIDUAL_REFERENCE_DEF ?= build/lp/flow/txs_final.def
+RESIDUAL_SELFTEST_PIN ?= resid_data[0]
+RESIDUAL_SELFTEST = $(CHECKS_BUILD)/residual_selftest
+RESIDUAL_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 1 flow/residual_wires.tcl
+.PHONY: residual-wires residual-wires-selftest
+residual-wires:
+	@mkdir -p $(CHECKS_BUILD)
+	@RESIDUAL_DEF=$(RESIDUAL_DEF) RESIDUAL_REFERENCE_DEF=$(RESIDUAL_REFERENCE_DEF) $(RESIDUAL_RUN) \
+	  > $(CHECKS_BUILD)/residual_wires.log 2>&1; status=$$?; \
+	grep -E "^(FIGURE|RESIDUAL)|longer than its reference" $(CHECKS_BUILD)/residual_wires.log; \
+	[ $$status -eq 0 ] && grep -q "^RESIDUAL WIRES PASS" $(CHECKS_BUILD)/residual_wires.log \
+	  || { grep -q "^RESIDUAL WIRES FAIL" $(CHECKS_BUILD)/residual_wires.log \
+	    || { tail -3 $(CHECKS_BUILD)/residual_wires.log; echo "RESIDUAL WIRES FAIL: $(RESIDUAL_DEF) can't be judged"; }; \
+	    exit 1; }
+
+residual-wires-selftest:
+	@rm -rf $(RESIDUAL_SELFTEST)
+	@mkdir -p $(RESIDUAL_SELFTEST)
+	@awk -v port='$(RESIDUAL_SELFTEST_PIN)' ' \
+	  /^DIEAREA/ { mirror = $$3 + $$7 } \
+	  $$1 == "-" && $$2 == port && $$4 == "NET" { inside = 1 } \
+	  inside && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 = mirror - $$4; inside = 0; moved = 1 } \
+	  { print } \
+	  END { exit !moved }' $(RESIDUAL_DEF) > $(RESIDUAL_SELFTEST)/moved.def \
+	  || { echo "SELFTEST FAIL: no pin $(RESIDUAL_SELFTEST_PIN) in $(RESIDUAL_DEF)"; exit 1; }
+	@RESIDUAL_DEF=$(RESIDUAL_DEF) RESIDUAL_REFERENCE_DEF=$(RESIDUAL_DEF) $(RESIDUAL_RUN) \
+	  > $(RESIDUAL_SELFTEST)/control.log 2>&1; status=$$?; \
+	grep "^RESIDUAL" $(RESIDUAL_SELFTEST)/control.log; \
+	[ $$status -eq 0 ] && grep -q "^RESIDUAL WIRES PASS" $(RESIDUAL_SELFTEST)/control.log \
+	  || { echo "SELFTEST FAIL: the layout against itself does not pass"; exit 1; }
+	@RESIDUAL_DEF=$(RESIDUAL_SELFTEST)/moved.def RESIDUAL_REFERENCE_DEF=$(RESIDUAL_DEF) $(RESIDUAL_RUN) \
+	  > $(RESIDUAL_SELFTEST)/moved.log 2>&1; status=$$?; \
+	grep -E "^RESIDUAL|^PORT $(subst [,\[,$(subst ],\],$(RESIDUAL_SELFTEST_PIN))) " $(RESIDUAL_SELFTEST)/moved.log; \
+	[ $$status -ne 0 ] && grep -q "^RESIDUAL WIRES FAIL: longest" $(RESIDUAL_SELFTEST)/moved.log \
+	  && ! grep -q "^RESIDUAL WIRES PASS" $(RESIDUAL_SELFTEST)/moved.log \
+	  || { echo "SELFTEST FAIL: $(RESIDUAL_SELFTEST_PIN) on the east edge is not caught"; exit 1; }
+	@echo "SELFTEST PASS"
 
 # clock insertion and skew of the routed layout at each corner (openroad), and the measurement's
 # self-test on damaged copies from tests/cases/clock_tree_faults.txt

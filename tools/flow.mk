@@ -112,6 +112,11 @@ equiv:
 cts: place
 	$(ORFS) $(ORFS_KEEP) cts
 
+# the layout to global routing, for a look at congestion before detailed routing
+.PHONY: grt
+grt: place
+	$(ORFS) $(ORFS_KEEP) grt
+
 # clock tree, routing and the final layout, then its DEF for the sign-off command
 # The commit is recorded for the hand-off manifest.
 FINAL_DEF = $(FLOW_BUILD)/txs_final.def
