@@ -24,11 +24,13 @@ include tools/flow.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/lp.mk
+include tools/dense.mk
 include tools/memory_clock.mk
 include tools/checks.mk
 include tools/scan.mk
 include scripts/power.mk
 include scripts/lp_power.mk
+include scripts/dense_power.mk
 
 # testbench, coverage, mutants, planted faults and the locked limits
 function:
