@@ -6,8 +6,8 @@ SIGNOFF_THREADS ?= 8
 # the flow scripts read the platform from the environment
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: test function eco-function grade-function lp-function layout-checks
-test: lp-function layout-checks gating
+.PHONY: test function eco-function grade-function lp-function dense-function layout-checks
+test: dense-function layout-checks gating
 
 # the layout to global placement and what is judged on it, beside the function checks under -j2;
 # the flow itself runs one step at a time, since its stages share files
@@ -31,6 +31,7 @@ include tools/scan.mk
 include scripts/power.mk
 include scripts/lp_power.mk
 include scripts/dense_power.mk
+include scripts/rebuild.mk
 
 # testbench, coverage, mutants, planted faults and the locked limits
 function:
@@ -66,6 +67,12 @@ lp-function: grade-function
 	test -d build/lp/src || { echo "lp-function: make lp-sources made no build/lp/src"; exit 1; }
 	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_function -j $(SIGNOFF_THREADS)
 
+# The compact derivative's lock and design checks, after those of the low-power revision. Its
+# sources are release 1.3's copy, so the locked bench of lp-function stands for it.
+DENSE_SIGNOFF_CONFIG = signoff/txs_dense.toml
+dense-function: lp-function
+	signoff run $(DENSE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/dense_function -j $(SIGNOFF_THREADS)
+
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
 # ECO layout (make readme-picture-eco), the speed grade's (make readme-picture-grade) and the
@@ -74,7 +81,7 @@ PICTURE_DIR = build/picture
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_OUT ?= doc/txs_final.png
 PICTURE_SPARES ?=
-.PHONY: readme-picture readme-picture-eco readme-picture-grade readme-picture-lp
+.PHONY: readme-picture readme-picture-eco readme-picture-grade readme-picture-lp readme-picture-dense
 readme-picture:
 	mkdir -p $(PICTURE_DIR)
 	FLOW_DEF=$(PICTURE_DEF) FLOW_IMAGE_PREFIX=$(PICTURE_DIR)/txs QT_QPA_PLATFORM=offscreen \
@@ -111,7 +118,44 @@ readme-picture-lp:
 	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(LP_FLOW)/txs_final.def PICTURE_SPARES=1 \
 	  PICTURE_OUT=doc/txs_lp.png
 
-# Release 1.3, the low-power revision of the 1.06 GHz part, from a clean build: the 1.0 layout
+readme-picture-dense:
+	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(DENSE_FLOW)/txs_final.def PICTURE_SPARES=1 \
+	  PICTURE_OUT=doc/txs_dense.png
+
+# Release 1.4, the compact derivative of the low-power part, from a clean build: the 1.0 layout
+# rebuilt and checked against run record r9 (its DEF is the derivative's frozen start and its pins
+# the pin plan's source), release 1.1's ECO layout rebuilt and measured as the power baseline,
+# release 1.3's layout rebuilt, checked against its entry in the table of release checksums and
+# measured as the power reference, the derivative's layout, the sign-off command on
+# signoff/txs_dense.toml with the release bars, the own checks and their self-tests on the
+# derivative's layout, the memory clock check over every bench run and its self-test, the power
+# against the ratios, release 1.3 and the baseline, and the 1.4 hand-off views read back. Every
+# part runs, and the target fails if any part failed.
+signoff:
+	$(MAKE) -j1 final
+	$(MAKE) -j1 eco-sources
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 lp-baseline
+	$(MAKE) -j1 lp-sources
+	$(MAKE) -j1 lp-final
+	$(MAKE) -j1 lp-reference
+	$(MAKE) -j1 dense-final
+	failed=""; \
+	signoff run $(DENSE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_dense -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) -j1 dense-checks || failed="$$failed checks"; \
+	$(MAKE) -j1 dense-checks-selftest || failed="$$failed checks-selftest"; \
+	$(MAKE) -j1 dense-gate-figures || failed="$$failed gate-figures"; \
+	$(MAKE) -j1 memory-clock || failed="$$failed memory-clock"; \
+	$(MAKE) -j1 memory-clock-selftest || failed="$$failed memory-clock-selftest"; \
+	$(MAKE) -j1 dense-power || failed="$$failed power"; \
+	$(MAKE) -j1 dense-power-selftest || failed="$$failed power-selftest"; \
+	$(MAKE) -j1 dense-handoff || failed="$$failed handoff"; \
+	$(MAKE) -j1 handoff-check $(DENSE_HANDOFF_VARS) || failed="$$failed handoff-check"; \
+	$(MAKE) -j1 handoff-check-selftest $(DENSE_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff: release 1.4 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with releases 1.3 and 1.1, and the hand-off read-back"
+
+# Release 1.3 (make signoff-1.3), the low-power revision of the 1.06 GHz part, from a clean build: the 1.0 layout
 # rebuilt and checked against run record r9 (its DEF is the revision's frozen start and its pins
 # the revision's pins), release 1.1's ECO layout rebuilt and measured with the memory outputs'
 # activity as the baseline, the revision's copy and layout, the sign-off command on
@@ -119,7 +163,7 @@ readme-picture-lp:
 # revision's layout, the memory clock check over every bench run and its self-test, the power
 # against the ratios and the baseline, and the 1.3 hand-off views read back. Every part runs, and
 # the target fails if any part failed.
-signoff:
+signoff-1.3:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-sources
 	$(MAKE) -j1 eco
@@ -138,8 +182,8 @@ signoff:
 	$(MAKE) -j1 lp-handoff || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check $(LP_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(LP_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff: release 1.3 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with release 1.1, and the hand-off read-back"
+	if [ -n "$$failed" ]; then echo "make signoff-1.3: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff-1.3: release 1.3 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with release 1.1, and the hand-off read-back"
 
 # Release 1.2, the 1.2 GHz speed grade (make signoff-1.2), from a clean build: the 1.0 layout rebuilt and checked
 # against run record r9 (its DEF is the grade's frozen start and its pins the grade's pins), the
@@ -179,7 +223,7 @@ ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HAN
   HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
   HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
   HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
+.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
 eco-checks:
 	$(MAKE) -j1 checks $(ECO_CHECKS_VARS)
 

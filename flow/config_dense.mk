@@ -5,14 +5,14 @@ include $(dir $(DESIGN_CONFIG))config_lp.mk
 
 # Outline from release 1.3's synthesized netlist at the chosen starting utilization (the plan's
 # section on the derivative's outline gives the derivation and the trials)
-export TXS_UTILIZATION = 62
-export TXS_CORE_WIDTH = 213.786
-export TXS_CORE_HEIGHT = 132.030
+export TXS_UTILIZATION = 65
+export TXS_CORE_WIDTH = 208.818
+export TXS_CORE_HEIGHT = 129.060
 export TXS_MIN_UTILIZATION = 62
 
 # Placement density from the row area: the synthesized cells' row fill, the 7.8% growth through
 # tree, hold and repair measured in release 1.3, and 10 points of headroom
-export PLACE_DENSITY = 0.75
+export PLACE_DENSITY = 0.79
 
 # the transpose column with its halos, centred on its placed height
 export TXS_COLUMN_MAX_HEIGHT = 119

@@ -13,3 +13,12 @@ dense-power-judge:
 dense-power-judge-selftest:
 	python3 scripts/dense_power_judge.py --selftest --release $(LP_POWER) --baseline $(LP_BASELINE) \
 	  --out $(DENSE_POWER)/judge_selftest
+
+# Release 1.3's rebuilt layout as the power reference: only when it is the layout of the table of
+# release checksums, then measured at TT with the memory outputs' activity
+RELEASE_TABLE ?= runs/release_checksums.csv
+.PHONY: lp-reference
+lp-reference:
+	python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build build 1.3 \
+	  || { echo "lp-reference: release 1.3's rebuilt layout is not the one of $(RELEASE_TABLE), so it is no power reference"; exit 1; }
+	$(MAKE) -j3 power $(LP_POWER_VARS)
