@@ -88,3 +88,70 @@ dense-trial-timing:
 dense-trial-idle:
 	$(MAKE) --no-print-directory $(DENSE_POWER)/idle.power $(DENSE_POWER_VARS) POWER_BREAKDOWN_RUNS=idle
 	grep -h "^POWER run idle" $(DENSE_POWER)/idle.power
+
+# the placed derivative's figures for its run record, as for release 1.3
+.PHONY: dense-place-figures dense-gate-figures
+dense-place-figures:
+	for stage in 3_4_place_resized 3_place; do \
+	  FLOW_DB=$(DENSE_ORFS_RESULTS)/$$stage.odb FLOW_SDC=constraints/txs_func.sdc FLOW_VT="RVT LVT" \
+	    FLOW_HOME=$(FLOW_HOME) laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/place_figures.tcl \
+	    > $(DENSE_FLOW)/place_figures_$$stage.log 2>&1 || { tail -5 $(DENSE_FLOW)/place_figures_$$stage.log; exit 1; }; \
+	  echo "== $$stage"; grep "^PLACED" $(DENSE_FLOW)/place_figures_$$stage.log; \
+	done
+	FLOW_DB=$(DENSE_ORFS_RESULTS)/3_place.odb FLOW_SDC=constraints/txs_func.sdc FLOW_VT="RVT LVT" \
+	  FLOW_HOME=$(FLOW_HOME) laypnr -exit -no_splash -threads $(FLOW_THREADS) flow/memory_gate_figures.tcl \
+	  > $(DENSE_FLOW)/gate_figures_3_place.log 2>&1 || { tail -5 $(DENSE_FLOW)/gate_figures_3_place.log; exit 1; }
+	grep -E "^(MEMORY|QUEUE|MACRO)" $(DENSE_FLOW)/gate_figures_3_place.log
+	grep -h -E "^(RECOVERY|SLVT placed|Residual inputs)" $(DENSE_ORFS_LOGS)/3_3_place_gp.log $(DENSE_ORFS_LOGS)/3_5_place_dp.log
+
+dense-gate-figures:
+	FLOW_DB=$(DENSE_ORFS_RESULTS)/6_final.odb FLOW_SPEF=$(DENSE_ORFS_RESULTS)/6_final.spef FLOW_SDC=constraints/txs_func.sdc \
+	  FLOW_VT="RVT LVT" FLOW_HOME=$(FLOW_HOME) laypnr -exit -no_splash -threads $(FLOW_THREADS) \
+	  flow/memory_gate_figures.tcl > $(DENSE_FLOW)/gate_figures_6_final.log 2>&1 \
+	  || { tail -5 $(DENSE_FLOW)/gate_figures_6_final.log; exit 1; }
+	grep -E "^(MEMORY|QUEUE|MACRO)" $(DENSE_FLOW)/gate_figures_6_final.log
+
+# The own checks and their self-tests on the derivative's routed layout, judged against its own
+# configuration. The outline was made from release 1.3's netlist, which the utilization check
+# reads, with the derivative's own netlist beside it; the residual wires are judged against
+# release 1.3's routed layout.
+DENSE_CHECKS_VARS = $(DENSE_FLOW_VARS) CHECKS_BUILD=$(DENSE_DIR)/checks CHECKS_FLOW=$(DENSE_FLOW) CHECKS_RTL="$(LP_RTL)" \
+  CHECKS_CONFIG=$(DENSE_CONFIG) CLOCK_SDC=constraints/txs_func.sdc CHECKS_SYNTH_NETLIST=$(LP_FLOW)/synth/txs.v \
+  CHECKS_OWN_NETLIST=$(DENSE_FLOW)/synth/txs.v RESIDUAL_REFERENCE_DEF=$(LP_FLOW)/txs_final.def
+.PHONY: dense-checks dense-checks-selftest dense-power dense-power-selftest dense-handoff
+dense-checks:
+	failed=""; \
+	$(DENSE_FLOW_ENV) $(MAKE) -j1 checks $(DENSE_CHECKS_VARS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory residual-wires $(DENSE_CHECKS_VARS) || failed="$$failed residual-wires"; \
+	if [ -n "$$failed" ]; then echo "DENSE CHECKS FAIL:$$failed"; exit 1; fi; echo "DENSE CHECKS PASS"
+
+dense-checks-selftest:
+	failed=""; \
+	$(DENSE_FLOW_ENV) $(MAKE) -j1 checks-selftest $(DENSE_CHECKS_VARS) || failed="$$failed checks-selftest"; \
+	$(MAKE) --no-print-directory residual-wires-selftest $(DENSE_CHECKS_VARS) || failed="$$failed residual-wires-selftest"; \
+	if [ -n "$$failed" ]; then echo "DENSE CHECKS SELFTEST FAIL:$$failed"; exit 1; fi; echo "DENSE CHECKS SELFTEST PASS"
+
+# power of the three runs with the memory outputs' activity, the ratios, and the judge against
+# release 1.3's layout and release 1.1's baseline measured the same way
+dense-power:
+	$(MAKE) -j3 power $(DENSE_POWER_VARS)
+	$(MAKE) -j1 dense-power-judge DENSE_POWER=$(DENSE_POWER)
+
+dense-power-selftest:
+	$(MAKE) -j1 power-selftest-layout $(DENSE_POWER_VARS)
+	$(MAKE) -j1 dense-power-judge-selftest DENSE_POWER=$(DENSE_POWER)
+
+# the hand-off views of the derivative and their read-back
+DENSE_HANDOFF_VARS = HANDOFF_RELEASE=1.4 HANDOFF_DIR=$(DENSE_DIR)/handoff HANDOFF_LOGS=$(DENSE_DIR)/handoff_logs \
+  HANDOFF_CHECK=$(DENSE_DIR)/handoff_check HANDOFF_ODB=$(DENSE_ORFS_RESULTS)/6_final.odb \
+  HANDOFF_SPEF=$(DENSE_ORFS_RESULTS)/6_final.spef HANDOFF_GDS=$(DENSE_ORFS_RESULTS)/6_final.gds \
+  HANDOFF_NETLIST=$(DENSE_ORFS_RESULTS)/6_final.v HANDOFF_SPARES=$(DENSE_DIR)/spare_cells.txt \
+  HANDOFF_FLOW_COMMIT=$(DENSE_FLOW)/final_commit.txt HANDOFF_DEF=$(DENSE_FLOW)/txs_final.def \
+  HANDOFF_SDC_PREFIX=constraints/txs_ HANDOFF_DIFFERENCES=tests/cases/handoff_differences_dense.txt
+$(DENSE_DIR)/spare_cells.txt: $(DENSE_ORFS_RESULTS)/6_final.odb flow/spare_list.tcl
+	FLOW_DB=$< FLOW_SPARE_LIST=$@.part laypnr -exit -no_splash flow/spare_list.tcl \
+	  > $(DENSE_DIR)/spare_list.log 2>&1 || { tail -5 $(DENSE_DIR)/spare_list.log; exit 1; }
+	mv $@.part $@
+	grep "^Spare cells" $(DENSE_DIR)/spare_list.log
+dense-handoff: $(DENSE_DIR)/spare_cells.txt
+	$(MAKE) -j1 handoff $(DENSE_HANDOFF_VARS)
