@@ -223,6 +223,30 @@ proc drive_taps {clock taps} {
 
     # The gate itself stays at the tap with the most loads and keeps its net.
     set ranked [lsort -integer -decreasing -index 1 [lmap {tap members} $loads { list $tap [llength $members] }]]
+
+    # With TXS_UNIT_GATE_AT_MEMORIES, a gate whose tree must also clock memory gates stays at the
+    # tap nearest them instead. The memory gates hang on the gate's own tree, not on a copy's, and
+    # in a small core the tap with the most loads can lie across the die from the macros.
+    if {[info exists ::env(TXS_UNIT_GATE_AT_MEMORIES)] && $::env(TXS_UNIT_GATE_AT_MEMORIES)} {
+      set memory_taps {}
+      foreach {memory_gate memory_net} $::memory_clock_gates {
+        if {$memory_net eq $gated} {
+          lappend memory_taps [lindex [nearest_tap $taps {*}[location $memory_gate]] 3]
+        }
+      }
+      if {[llength $memory_taps]} {
+        set counts [dict create]
+        foreach tap $memory_taps {
+          dict incr counts $tap
+        }
+        set memory_tap [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+        set ranked [concat [list [list $memory_tap 0]] [lsearch -all -inline -not -index 0 $ranked $memory_tap]]
+        if {![dict exists $loads $memory_tap]} {
+          dict set loads $memory_tap {}
+        }
+        puts "Clock tree: [$gate getName] stays at tap $memory_tap beside its [llength $memory_taps] memory clock gates"
+      }
+    }
     [$gate findITerm CLK] disconnect
     set copies [dict create]
     foreach entry $ranked {

@@ -24,3 +24,14 @@ export FOOTPRINT_TCL = $(TXS_ROOT)/flow/pins_dense.tcl
 # residual input registers kept near their pins after global placement
 export POST_GLOBAL_PLACE_TCL = $(TXS_ROOT)/flow/global_place_dense.tcl
 export TXS_RESIDUAL_REACH = 60
+
+# the memory clock gates' unit gates stay at the taps nearest their gates
+export TXS_UNIT_GATE_AT_MEMORIES = 1
+
+# The hold buffers before the residual input registers toggle with the bench's random data while
+# resid_valid is low: with BUFx4 cells they drew 0.28 mW at idle in the first layout of this
+# outline, against 0.09 mW with the kit's delay cells (HB*), which give the same hold delay with
+# fewer and smaller cells. The list is release 1.0's with *xp* spelled out by first letter and
+# HB alone left out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* FILLERxp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
