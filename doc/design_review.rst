@@ -555,3 +555,78 @@ cases failed, and each was fixed in the plan before the revision's flow was writ
      - The power runs of the revision against release 1.1's layout measured the same way
        (``make lp-baseline``, ``make lp-power``, ``scripts/lp_power_judge.py`` with its
        self-test).
+
+Review of the release 1.4 compact-derivative plan
+-------------------------------------------------
+
+The plan for release 1.4, the compact derivative of the low-power part (``txs_dense``: release
+1.3's function and sources in a smaller 1.6:1 outline at 943 ps), was reviewed against the
+requirements and the released design by working concrete cases through it. The outlines at 62,
+65 and 68% were recomputed and found right, as were the pin spacing on the shorter edges, the
+macro fit, the IR drop scaled from release 1.3, the trunk and H-tree, the spares and the scan
+stitch. Four cases failed, and each was fixed in the plan before the derivative's flow was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The selection rule could not see what density costs. Release 1.3 filled 52.5% of its rows
+       after the tree, hold and repair cells, 7.8% over its synthesized area, so the 68% outline
+       would fill about 72% of its rows, yet global-route overflow and average track use would
+       pass it and the choice was fixed before detailed routing. The utilization check counted
+       the macro halos as free and took its targets from release 1.0's configuration, so it
+       would have failed every trial, and no fallback was named.
+     - Serious
+     - Density is measured over the rows, and the placement density is set from the row area,
+       the measured growth and 10 points of headroom. The outline is fixed from release 1.3's
+       netlist. Each trial has its own pin plan, spares and chains, is routed in detail and timed
+       by the sign-off command's checks, and its idle power is measured; the densest with no
+       routing violation, timing met and idle within its bar is taken, in the order 68, 65, 62%.
+     - Run record r21 (row fill, overflow, congestion map, routing violations, slack and idle of
+       each trial, and the choice); the utilization check reads the level's own configuration,
+       reports row fill and fails on a configuration copy with a wrong starting utilization and
+       on a row fill over the density (``make utilization-selftest``).
+   * - D2
+     - The idle bar stands only 0.042 mW over release 1.3, while layouts in one outline moved the
+       residual input logic's idle power from 0.197 to 0.358 mW. The derivative moves all 131
+       residual pins, shrinks the input strip and rebuilds the tree, and idle was in no selection
+       criterion.
+     - Moderate
+     - Idle power is measured on each trial and is part of the choice. The pin plan keeps the
+       residual pins at their distance from the north edge and the queue SRAMs, and the first
+       cell behind a residual input that lands more than 60 um from its pin after global
+       placement moves beside the other input registers at its pin's height.
+     - Idle total and residual wire length of each trial in run record r21; the residual wire
+       check against release 1.3's layout (``make residual-wires`` and its self-test); the power
+       judge against the bar with its self-test (``make dense-power-judge-selftest``).
+   * - D3
+     - The rebuild check had nothing to compare with: only release 1.0's record held header-less
+       checksums, and the earlier releases' sign-off targets had not run since release 1.3
+       changed the clock-tree scripts. The derivative's power would have been judged against a
+       rebuilt release 1.3 layout that nothing tied to run r19.
+     - Moderate
+     - Releases 1.1 to 1.3 are rebuilt from fresh clones of their release commits, and the
+       header-less checksums of every release's netlist, DEF and SPEF go into a generated table.
+       The earlier releases' sign-off targets run from a fresh clone of release 1.3's commit and
+       are compared with it. The rebuild check and the power reference read the table.
+     - ``runs/release_checksums.csv`` with ``scripts/release_checksums.py``; run record r20;
+       ``make rebuild-check`` and its self-test on planted differences; ``make lp-reference``,
+       which measures release 1.3's layout only when it matches its entry.
+   * - D4
+     - The transpose column is 112 to 115 um as placed and up to 119 um with its halos, and the
+       macro script centred it as if it were 112 um tall, leaving fewer rows above its halo than
+       the plan promised.
+     - Minor
+     - The column is stated as at most 119 um with its halos and is centred on its placed height
+       (``flow/macro_place_dense.tcl`` stacks it, measures it and stacks it again).
+     - The floorplan check on each trial's and the release's layout (column height with halos
+       at most 119 um, centre within one row of the core's), with planted faults in its
+       self-test.
+

@@ -869,3 +869,107 @@ its own design description at 943 and 1886 ps (``eco/txs_lp.json``), a [frozen] 
 the rebuilt 1.0 DEF that keeps ports, pins, pin order and outline, and five planted faults: the
 three clock-gate faults of release 1.1 in the revision's copy, caught by the clock-gating bench,
 and the two memory clock faults, caught by the memory clock check.
+
+Release 1.4: the compact derivative of the low-power part
+---------------------------------------------------------
+
+Release 1.4 (``txs_dense``) puts release 1.3's function, sources and power measures into a
+smaller outline, so that the transcoder's eight units take less of its floorplan. It is closed at
+943 and 1886 ps to every target of release 1.0, with the port list and the order of the pins
+along each edge unchanged; the slot's size and the pin places change. Releases 1.0 to 1.3 stay as
+they are and keep rebuilding, which the table of release checksums and ``make rebuild-check``
+show.
+
+Outline. Release 1.0's outline was set from 54% starting utilization. The derivative's is derived
+the same way from release 1.3's synthesized netlist: 13,510 um2 of cells with every flop counted
+as its scan twin and 3,979 um2 of macros, a 1.6:1 die with a 2.16 um margin, rounded to rows and
+sites (``make dense-outline``). The specification allows at most 29,800 um2, which is the 62%
+outline.
+
+.. list-table:: Outlines from release 1.3's netlist
+   :header-rows: 1
+
+   * - Starting utilization
+     - Die (um)
+     - Die area
+     - Rows, estimated
+     - Row fill after routing
+     - Placement density
+   * - 62%
+     - 218.106 x 136.350
+     - 29,739 um2
+     - 22,602 um2
+     - 64.4%
+     - 0.75
+   * - 65%
+     - 213.138 x 133.380
+     - 28,428 um2
+     - 21,326 um2
+     - 68.3%
+     - 0.79
+   * - 68%
+     - 208.494 x 130.410
+     - 27,190 um2
+     - 20,120 um2
+     - 72.3%
+     - 0.83
+
+Starting utilization says little about the rows: with the macros and their 2 um halos taken out,
+release 1.3 filled 52.6% of its rows after the tree, hold and repair cells, which add about 7.8%
+to the synthesized area. Density is therefore measured over the rows, and the placement density
+is set from the synthesized cells' row fill, that growth and 10 points of headroom, as release
+1.0's 0.62 stood about 10 points over its final fill.
+
+Trials and choice. Each outline was placed, routed and timed in a configuration of its own
+(``flow/config_dense_62.mk`` and the others) with its own pin plan, spares and scan chains, and
+its idle power was measured from the bench (run record r21). All three routed with no violation
+and met setup and hold at sign-off. The densest, 68%, came out at 1.668 mW idle, over the
+1.642 mW bar; 65% met it at 1.618 mW. The derivative takes the 65% outline: a die of 213.138 x
+133.380 um (28,428 um2, 81.3% of release 1.0's), a core of 208.818 x 129.060 um, 68% of the rows
+filled after routing.
+
+Floorplan. The data flow of release 1.0 on the smaller core: the queue SRAMs against the north
+edge in the west, facing each other across the 12 um queue channel; the row transform; the column
+of four transpose register files at the centre, mirrored to face east and centred on its placed
+height (112.24 um, 116.24 um with its halos); the column transform, quantizer and rate estimator;
+the combiner with the node-cost file in the northeast and the result buffer at the east edge; the
+AXI4-Lite slave and registers south of the centre. Power grid, trunks, two-level H-tree, unit
+gates at the taps, memory clock gates, eight scan chains and one spare group per 25 x 25 um tile
+are release 1.3's, scaled to the core by the same scripts.
+
+Pins. Every port keeps its edge, layer and shape and its place in the order along its edge
+(``flow/pins_dense.tcl``, from the rebuilt 1.0 layout). West and east pins keep their distance
+from the north edge, so the residual pins stay beside the queue SRAMs and the result pins beside
+the node-cost file; the clock and reset pins keep their places at the southwest corner, and the
+other south pins spread over the shorter edge in proportion. Each pin ends on a track of its
+layer.
+
+Residual inputs. The bench drives the residual data with random values while ``resid_valid`` is
+low, so the input buffer, the hold buffers and the register behind each residual pin toggle in
+every idle cycle. The idle bar stands only 0.042 mW over release 1.3, and the trials' idle totals
+moved by 0.057 mW, nearly all of it in the queue's input paths. Two steps keep them short and
+small. After global placement, the first cell behind a residual input that lands farther than
+60 um from its pin moves with the buffers on its way beside the queue's other input registers at
+its pin's height (``flow/global_place_dense.tcl``; in the trials only ``u_queue.beat_last`` did,
+pulled east by its fanout). Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
+give the same delay with fewer and smaller cells than the BUFx4 that release 1.3's list leaves it:
+in the first layout of the chosen outline the 130 input paths carried 557 BUFx2 and BUFx4 cells
+and the queue drew 0.28 mW of combinational power at idle, and with the delay cells 373 cells
+and 0.09 mW (run record r22).
+
+Memory clock gates. A memory clock gate hangs on its unit gate's own tree, not on a tap copy's,
+since the sign-off command's RTL check pairs it with its RTL gate only there. In the smaller
+core the tap with most of the queue's gated registers lay near the centre, and the nearest net of
+the queue gate's tree was 91 to 163 um from the SRAM clock pins; that wire broke the clock slew
+limit in one trial. The derivative keeps each unit gate that has memory gates below it at the tap
+nearest them (``TXS_UNIT_GATE_AT_MEMORIES``), and its copies take the other taps.
+
+Checks of the derivative. ``signoff/txs_dense.toml`` includes the derivative's locked limits and
+release 1.3's design description, with a [frozen] table against the rebuilt 1.0 DEF that keeps
+the ports and the pin order, and release 1.3's five planted faults. The utilization and floorplan
+checks take their targets from the derivative's configuration (``CHECKS_CONFIG``); the floorplan
+check holds the transpose column to 119 um with its halos and to the core's centre within a row;
+the residual wire check compares each layout with release 1.3's. The power judge
+(``scripts/dense_power_judge.py``) compares the derivative's three power runs with release 1.3's
+layout measured the same way, which ``make lp-reference`` measures only when that layout equals
+its entry in the table of release checksums, and with release 1.1's baseline.
