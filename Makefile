@@ -125,6 +125,7 @@ readme-picture-dense:
 # Release 1.4, the compact derivative of the low-power part, from a clean build: the 1.0 layout
 # rebuilt and checked against run record r9 (its DEF is the derivative's frozen start and its pins
 # the pin plan's source), release 1.1's ECO layout rebuilt and measured as the power baseline,
+# releases 1.0, 1.1 and 1.3 as rebuilt compared with the table of release checksums,
 # release 1.3's layout rebuilt, checked against its entry in the table of release checksums and
 # measured as the power reference, the derivative's layout, the sign-off command on
 # signoff/txs_dense.toml with the release bars, the own checks and their self-tests on the
@@ -141,6 +142,7 @@ signoff:
 	$(MAKE) -j1 lp-reference
 	$(MAKE) -j1 dense-final
 	failed=""; \
+	python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build build 1.0 1.1 1.3 || failed="$$failed rebuilt-releases"; \
 	signoff run $(DENSE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_dense -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) -j1 dense-checks || failed="$$failed checks"; \
 	$(MAKE) -j1 dense-checks-selftest || failed="$$failed checks-selftest"; \
@@ -153,7 +155,7 @@ signoff:
 	$(MAKE) -j1 handoff-check $(DENSE_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(DENSE_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff: release 1.4 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with releases 1.3 and 1.1, and the hand-off read-back"
+	echo "make signoff: releases 1.0, 1.1 and 1.3 rebuilt equal to the table, and release 1.4 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with releases 1.3 and 1.1, and the hand-off read-back"
 
 # Release 1.3 (make signoff-1.3), the low-power revision of the 1.06 GHz part, from a clean build: the 1.0 layout
 # rebuilt and checked against run record r9 (its DEF is the revision's frozen start and its pins
