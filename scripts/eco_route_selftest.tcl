@@ -29,47 +29,53 @@ proc path_slack {path_pins} {
   return $worst
 }
 
-# the worst hold paths at FF, the first that has buffers
+# The plant has to miss hold on the routed wires, or the test proves nothing. Among the worst hold
+# paths at FF, the first whose buffers or delay cells, made faster, miss hold is taken (at most a
+# hundred are tried); each try is taken back, and the stage makes the plant again.
+proc try_plant {buffers fast_buffer} {
+  set masters {}
+  foreach name $buffers {
+    lappend masters $name [get_property [get_cells $name] ref_name]
+    replace_cell $name $fast_buffer
+  }
+  set planted_slack [path_slack [get_pins -of_objects [get_cells $buffers]]]
+  foreach {name master} $masters {
+    replace_cell $name $master
+  }
+  return [list $planted_slack $masters]
+}
+
 set plant {}
-set buffers {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+set masters {}
+set tried 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  if {$tried >= 100} break
   set buffers {}
   foreach pin [get_property $path points] {
     if {[catch {get_cells -quiet -of_objects [get_property $pin pin]} cell]} continue
-    if {[llength $cell] && [string match BUF* [get_property $cell ref_name]]
+    if {[llength $cell] && [regexp {^(BUF|HB)} [get_property $cell ref_name]]
         && [get_property $cell ref_name] ne $fast_buffer} {
       lappend buffers [get_property $cell full_name]
     }
   }
   set buffers [lsort -unique $buffers]
-  if {[llength $buffers]} {
+  if {![llength $buffers]} continue
+  incr tried
+  lassign [try_plant $buffers $fast_buffer] planted_slack masters
+  if {$planted_slack < 0} {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
+    foreach name $buffers {
+      lappend plant $name $fast_buffer
+    }
     break
   }
 }
-if {![llength $buffers]} {
-  puts "ECO SELFTEST FAIL: none of the 20 worst hold paths at FF has a buffer to plant"
+if {![llength $plant]} {
+  puts "ECO SELFTEST FAIL: no hold path at FF of the first $tried with buffers misses hold with its buffers made faster"
   exit 1
-}
-
-# The plant has to miss hold on the routed wires, or the test proves nothing. It is tried here and
-# taken back, and the stage makes it again.
-set masters {}
-foreach name $buffers {
-  lappend masters $name [get_property [get_cells $name] ref_name]
-  lappend plant $name $fast_buffer
-  replace_cell $name $fast_buffer
-}
-set planted_slack [path_slack [get_pins -of_objects [get_cells $buffers]]]
-foreach {name master} $masters {
-  replace_cell $name $master
 }
 puts "ECO SELFTEST: plant $plant on the path to $endpoint, hold FF [format %+.1f $slack] ps, planted [format %+.1f $planted_slack] ps"
-if {$planted_slack >= 0} {
-  puts "ECO SELFTEST FAIL: the plant leaves hold met"
-  exit 1
-}
 
 set ::env(TXS_ECO_PLANT) $plant
 source flow/eco_route.tcl
