@@ -16,16 +16,16 @@ net that the change did not touch are those of release 1.0. The port behaviour i
 apart from the clock gating, which the patched interface specification of release 1.1 states
 in its section Clock gating at idle.
 
-Release 1.2, the 1.2 GHz speed grade, and release 1.3, the low-power revision of the 1.06 GHz
-part, are described in sections of their own at the end of these notes, with how each differs
-from release 1.1.
+Release 1.2, the 1.2 GHz speed grade, release 1.3, the low-power revision of the 1.06 GHz
+part, and release 1.4, its compact derivative, are described in sections of their own at the end
+of these notes, with how each differs from the release before it.
 
 Views
 -----
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/``, and
-``make signoff`` builds those of release 1.1 from the ECO layout, with the spare-cell list
-added.
+``make signoff-1.1`` builds those of release 1.1 from the ECO layout, with the spare-cell list
+added (``make signoff`` builds those of release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -465,4 +465,105 @@ already be there without the gates, and the revision's advantage over release 1.
 smaller than these figures say.
 
 Release 1.3's figures come from run record r19 (``make signoff`` from a fresh clone); the
+targets and their results are in the README.
+
+Release 1.4: the compact derivative of the low-power part
+---------------------------------------------------------
+
+Release 1.4 (``txs_dense``) is release 1.3 in a smaller slot: the same function, ports,
+registers, interface behaviour, memory clock gates and power measures, with ``clk`` at 943 ps,
+``axi_clk`` at 1886 ps and scan shift at 10 ns, in a die of 213.138 x 133.380 um (28,428 um2)
+against release 1.0's 236.412 x 147.960 um (34,980 um2). Its cells, clock tree and wiring are a
+new layout, and every port keeps its edge, layer, pin shape and place in the order along its
+edge, so the chip's wiring to the block keeps its order while the pins move with the shorter
+edges.
+
+How it differs from release 1.3 at the chip:
+
+- The slot is 19% smaller, 1.6:1 as before, with the supply pins on M9 over the new core.
+- The pins move as the table below gives; the port list and the order of the pins along each
+  edge are release 1.0's, which the sign-off command's ``frozen`` check holds.
+- The port budgets, the reset bound, the clock targets and the supply network are release 1.0's.
+- The spare groups are release 1.1's cells, one group per 25 x 25 um tile of standard-cell area,
+  37 groups in this outline (444 cells), listed in ``txs_spare_cells.txt``.
+- The views are the same set as release 1.3's, from the derivative's routed database.
+
+.. list-table:: Pins of release 1.4 (um along each edge from the die's southwest corner)
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layers
+     - Release 1.4
+     - Release 1.0 to 1.3
+   * - ``resid_*`` (131)
+     - west, M4 and M6
+     - 43.260 to 132.204
+     - 57.852 to 146.796
+   * - ``result_*`` (98)
+     - east, M4 and M6
+     - 37.548 to 122.000
+     - 52.140 to 136.592
+   * - ``rst_n``, ``clk``, ``axi_rst_n``, ``axi_clk``
+     - south, M5
+     - 7.260, 8.076, 8.892, 9.708
+     - the same
+   * - ``s_axi_*`` (106)
+     - south, M5
+     - 11.196 to 168.588
+     - 11.340 to 186.780
+   * - ``scan_*`` (17)
+     - south, M5
+     - 10.476 to 208.140
+     - 10.524 to 230.844
+
+The west and east pins keep their distance from the north edge (14.580 um lower than in release
+1.0, the die being that much shorter), and the south pins beyond the clock corner spread over the
+shorter edge in proportion (0.8972 of their distance from the corner); each pin sits on a track of
+its layer. ``txs.lef`` gives every pin's shape and place.
+
+Port timing of the derivative at SS and FF, timed without a port driver as its Liberty views are
+(the derivative's routed layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``resid_*``
+     - 23.7
+     - 18.9
+   * - ``result_*``
+     - 28.3
+     - 44.4
+   * - ``s_axi_*``
+     - 204.8
+     - 15.9
+   * - ``scan_*``
+     - 184.2
+     - 19.7
+
+The views were read back against the routed layout: every judged port within 5 ps of the routed
+layout's own timing, but three differences on the AXI read path (``s_axi_araddr[9]`` setup at SS
+and FF, ``s_axi_araddr[7]`` hold at SS, up to 14.5 ps), where the view follows the router's timer
+on AO331x1, AO332x1, OA331x1 and OA332x1 cells; each is on the pessimistic side.
+
+Clocks. The trees are built as in release 1.3, of LVT buffers and clock gates, to the same
+targets, with the trunk and the two-level H-tree scaled to the smaller core; a unit gate with
+memory clock gates below it stays at the tap nearest them. At SS the mean insertion of ``clk``'s
+registers is 305.8 ps, the latest register is clocked at 321.7 ps and the latest macro clock pin
+at 311.1 ps (an estimate from the macros' typical views); ``axi_clk``'s registers lie at 291.9
+to 323.5 ps. The sign-off command's mean latency is 302.6 ps and its skew 53.1 ps. The memory
+gates' enables meet setup at SS against the gates' own clock pins with 14.4 ps (the second SRAM's
+select) to 606.6 ps to spare.
+
+Power. At TT with the bench's activity, memory outputs included, the block draws 99.80 mW at full
+load, 23.81 mW at quarter load and 1.46 mW at idle, against 101.86, 24.41 and 1.60 mW for
+release 1.3 measured the same way; the standard cells take 83.23, 19.53 and 0.56 mW. Hold repair
+on the residual inputs uses the kit's delay cells, which toggle with the residual data while
+``resid_valid`` is low, so an idle source that holds its data lines still draws less than these
+idle figures. The supply network and its drop limit are release 1.0's, and the static drop is
+1.70% of the supply. As for release 1.3, the macro figures rest on the kit's memory views.
+
+Release 1.4's figures come from run record r23 (``make signoff`` from a fresh clone); the
 targets and their results are in the README.

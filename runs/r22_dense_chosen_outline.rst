@@ -87,6 +87,7 @@ The routed layout
 
    ECO: after: setup SS +15.2 ps, hold FF +10.0 ps, nothing changed
    ECO: after the threshold-voltage recovery: setup SS +7.9 ps, hold FF +10.5 ps
+   Final congestion report: Total 3611922 865053 23.95%   3 / 0 / 18   (11 gcell edges over after the repairs)
    [INFO DRT-0199]   Number of violations = 0.
    FIGURE row_fill_pct 67.18 (the same cells over the rows, 21711 um2, ...; at most the placement density of 79%)
    CLOCK clk SS: 10781 register pins 263.5 to 321.7 ps, mean 305.8

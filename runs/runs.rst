@@ -239,3 +239,47 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 99,938 placed
      - 14,641 placed
      - r19_lp_release
+   * - r20
+     - 8e606bb
+     - reference builds of releases 1.1 and 1.2 from their commits, the table of release checksums; make signoff-1.0, -1.1 and -1.2 from release 1.3's commit
+     - (releases' own)
+     - 0
+     - (releases' own)
+     - 0
+     - 0
+     - every layout equal to the table
+     - (releases' own)
+     - r20_release_references
+   * - r21
+     - 4c646ed
+     - outline trials at 62, 65 and 68%, routed and timed by the sign-off command's timing checks
+     - +11.0, +11.2, +13.3 (sign-off)
+     - 0
+     - +9.8, +9.3, +6.7 ps (sign-off)
+     - 1, 19, 5 gcell edges after the repairs
+     - 0
+     - placed 94,903, 94,480, 94,493 logic cells
+     - rows 64.4, 68.3, 72.3% full
+     - r21_dense_outline_trials
+   * - r22
+     - 0de22a7
+     - the chosen 65% outline, four routed runs to the derivative's layout
+     - +7.9 (flow, run 4)
+     - 0
+     - +10.5 ps (flow, run 4)
+     - 11 gcell edges after the repairs (run 4)
+     - 0
+     - 98,839 placed
+     - 14,469 placed
+     - r22_dense_chosen_outline
+   * - r23
+     - c03515b
+     - release 1.4 from a fresh clone: make signoff, SIGNOFF PASS of txs_dense with the release bars
+     - +10.2 (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - 11 gcell edges after the repairs
+     - 0
+     - 98,839 placed
+     - 14,469 placed
+     - r23_dense_release
