@@ -36,8 +36,9 @@ table of release checksums, measured release 1.3's layout as the power reference
 derivative's layout, and the sign-off command passed every check of `signoff/txs_dense.toml`
 with the release bars, its `frozen` check keeping release 1.0's ports and pin order; the
 project's own checks and their self-tests, the memory clock check and its self-test, the power
-judge and its self-test, and the read-back of the 1.4 hand-off views all passed, in 3 hours 3 minutes on a machine shared with other runs. No
-sign-off item is pending; what is open is listed below.
+judge and its self-test, and the read-back of the 1.4 hand-off views all passed, in 3 hours 3
+minutes on a machine shared with other runs. No sign-off item is pending; what is open is listed
+below.
 
 **Release 1.3, the low-power revision of the 1.06 GHz part (`txs_lp`), SIGNOFF PASS.** Release 1.3
 is commit 91271a6: release 1.1's function with a clock gate on each of the twelve memory clock
