@@ -283,3 +283,14 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 98,839 placed
      - 14,469 placed
      - r23_dense_release
+   * - r24
+     - c03515b
+     - make signoff-1.3 (SIGNOFF PASS of txs_lp with the release bars) and make rebuild-check, each from a fresh clone of release 1.4's commit
+     - +9.8 (sign-off, release 1.3)
+     - 0
+     - +10.1 ps (sign-off, release 1.3)
+     - (releases' own)
+     - 0
+     - every layout equal to the table
+     - (releases' own)
+     - r24_release_commit_reruns
