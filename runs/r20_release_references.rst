@@ -81,12 +81,53 @@ r21 shared the machine, and the target was run again as a whole):
    RELEASE CHECKSUMS PASS: release 1.0 in /var/cache/txs-r20-build, every file equal to the table
 
 ``make signoff-1.1`` (first run, after ``make signoff-1.0`` in the same clone): the sign-off
-command ended with ``SIGNOFF FAIL txs_eco``, 30 checks passed and ``lock`` failed for the same
+command ended with ``SIGNOFF FAIL txs-eco``, 30 checks passed and ``lock`` failed for the same
 locked file, and releases 1.0 and 1.1 in that build folder compared equal to the table. The
 machine that held the build was replaced before the target's later parts (own checks, power,
 self-tests, reason run and hand-off) had been read, and its log went with it. A second run from
 the same commit, in the clone of ``make signoff-1.2`` below, was stopped in its sign-off command
-together with another run that was being stopped, and started again.
+together with another run that was being stopped; a third, in a clone of its own, was stopped in
+its sign-off command when its build machine was replaced again.
+
+``make signoff-1.1`` (fourth run, 1 h 22 min for the target, from a fresh clone of 91271a6 in an
+empty build folder on the machine of run record r24; ``make final``, ``make eco-sources`` and
+``make eco`` ran in that clone first, beside the runs of run record r24, and the target itself
+started once ``make signoff-1.3`` of that record had ended, so that no two sign-off commands
+overlapped):
+
+.. code-block:: text
+
+   ECO BASE PASS: the rebuilt layout is release 1.0's
+   ECO STAGE PASS: setup SS +22.6 ps and hold FF +8.9 ps against bars of +20.8 and +7.0 ps, every
+     unchanged net of 1.0 held
+   SIGNOFF FAIL txs-eco (not signed off): 30 passed; failed: lock; not applicable: antenna, rebuilt, levels
+         fail files: 1 of 34 locked files are missing or changed: signoff/txs_dense.limits.toml
+   CHECKS PASS on the final layout: xcheck check-floorplan utilization gated-flops vt-share clock-tree scan-shift
+   ECO SELFTEST PASS: 3 planted cells undone, ending at setup SS +17.8 ps and hold FF +9.1 ps
+   CHECKS SELFTEST PASS: xcheck-selftest check-floorplan-selftest utilization-selftest gated-flops-selftest
+     vt-share-selftest power-selftest clock-tree-selftest eco-route-selftest scan-shift-selftest
+   POWER RATIO PASS: idle 0.8% (at most 15%), quarter load 23.6% (at most 40%)
+   ECO POWER: full          87.34              120.09   87.34, 120.09
+   ECO POWER: quarter       20.64               29.35   20.64, 29.35
+   ECO POWER: idle           0.74                1.64   0.74, 1.64
+   ECO POWER: held           0.48                1.38   standard cells 0.54% of full load (at most 15.0%)
+   ECO POWER PASS: every run within 1% of release 1.0 or lower, and the held beat within the idle bound
+   HANDOFF PASS: 9 views, commit 91271a6, MANIFEST.txt in build/handoff
+   HANDOFF CHECK PASS: every judged port within 5 ps of the routed layout or explained, LEF pins and
+     obstructions as in the layout
+   make signoff-1.1: failed parts: signoff
+
+Two failing lines in that log are expected ones: ``ECO STAGE FAIL: hold FF -7.5 ps`` is the
+self-test's planted hold buffer taken out, which must fail, and ``GATING FAIL: 4 failures`` is the
+reason run's clock-gating bench on release 1.0's RTL, where a beat held on the port keeps the
+queue's unit gate open (release 1.1's reason); the target ignores that bench's status by design
+and measures the held run after it. Every check of the sign-off command but ``lock`` passed (``frozen`` 7 of 7, ``faults`` 3 of
+3, ``record`` 19 of 19). The table's comparison, which release 1.3's commit does not hold, was
+run on that build folder afterwards with the script of release 1.4's commit:
+
+.. code-block:: text
+
+   RELEASE CHECKSUMS PASS: releases 1.0, 1.1 in build, every file equal to the table
 
 ``make signoff-1.2`` (2 h 9 min, from its own fresh clone of 91271a6 in an empty build folder,
 while the release run of run record r23 shared the machine for its whole length):

@@ -86,9 +86,11 @@ optional second netlist), the power scripts (the memory outputs' activity, off u
 for) and the Makefile. `make signoff-1.0`, `make signoff-1.1` and `make signoff-1.2` ran from fresh
 clones of release 1.3's commit 91271a6 (run r20), and each layout came out equal to the table of
 release checksums. The sign-off command failed each of them on its `lock` check alone, since the
-specification's lock gained the derivative's limits after that commit. Every other check of the
-command and every other part of the targets passed for `make signoff-1.0` and `make signoff-1.2`;
-for `make signoff-1.1` the parts after the command are still open (run r20).
+specification's lock gained the derivative's limits after that commit; every other check of the
+command and every other part of the three targets passed (run r20). From a fresh clone of
+release 1.4's commit c03515b, `make signoff-1.3` passed every part, the `lock` check included,
+with releases 1.0, 1.1 and 1.3 equal to the table, and `make rebuild-check` rebuilt releases 1.0
+to 1.3 equal to the table (run r24).
 
 ## RTL freeze
 
@@ -154,7 +156,8 @@ Closed: release 1.0 as signed off in run r9; release 1.1 as signed off in run r1
 in runs r12 and r14; release 1.2, the 1.2 GHz speed grade, as signed off in run r13; release
 1.3, the low-power revision, as signed off in run r19; and release 1.4, the compact derivative:
 the reference builds of every earlier release with the table of release checksums and the
-rebuild check with its self-test (run r20), the outline derivation from release 1.3's netlist,
+rebuild check with its self-test (run r20), `make signoff-1.3` and `make rebuild-check` from a
+fresh clone of release 1.4's commit (run r24), the outline derivation from release 1.3's netlist,
 the three outline trials routed, timed and measured at idle (run r21), the derivative's
 configuration with its pin plan, macro placement, residual-input step, unit gates kept beside
 their memory gates and delay cells for hold (run r22), the utilization and floorplan checks
@@ -167,13 +170,9 @@ Open:
 
 - the earlier releases' sign-off targets from release 1.3's commit (run r20) fail the sign-off
   command's `lock` check, because the specification's lock gained the derivative's limits after
-  that commit; every other check and part of those targets is in run r20;
-- `make signoff-1.1` from release 1.3's commit: its first run's sign-off command failed on
-  `lock` alone (30 checks passed) with both layouts equal to the table, and its log and the
-  target's later parts were lost when the build machine was replaced; its second run was cut off
-  in its sign-off command (run r20);
-- `make signoff-1.3` and `make rebuild-check` from a fresh clone of release 1.4's commit have not
-  yet run to their end.
+  that commit; every other check and part of those targets passed (run r20, where `make
+  signoff-1.1` ran to its end at its fourth start, after two runs stopped with their build
+  machines and one by a stop meant for another run).
 
 No sign-off item is pending, so `signoff/pending` does not exist at this commit.
 
@@ -332,7 +331,8 @@ The project needs these installed tools:
 
 Build products go to `build/`, which starts empty. With an empty home folder, `.ci/run` and its
 landing test took 16 minutes on 15 cores from a fresh clone of commit 1a702c1 (the release commit
-less a tools document), and `make signoff` from a fresh clone of release 1.4's commit c03515b took
+less a tools document) and 12.5 minutes from a fresh clone of commit 53c6ed6 on a later machine
+of the same size (run r24), and `make signoff` from a fresh clone of release 1.4's commit c03515b took
 3 hours 3 minutes on a machine shared with two other sign-off targets (run r23); release 1.3's
 took 94 minutes alone (run r19). `make signoff-1.2` from a fresh clone of commit b9723de
 took 88 minutes (run r13, then named `make signoff`); `make signoff-1.1` from fresh clones of
