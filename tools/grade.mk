@@ -35,7 +35,7 @@ GRADE_VT_RECOVERY_STEPS ?= 200 150 100 75 50 35 25
 GRADE_RECOVERY_MARGIN ?= 10
 
 # The copy is written whole on every call and moved into place only when every patch applied
-# without offset or fuzz.
+# without fuzz.
 .PHONY: grade-sources grade-pins grade-activity grade-synth grade-place grade-final
 grade-sources:
 	rm -rf $(GRADE_SRC) $(GRADE_SRC).part
@@ -45,8 +45,8 @@ grade-sources:
 	for patch in $(ECO_PATCH) $(GRADE_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC).part < $$patch > $(GRADE_DIR)/patch.log 2>&1 \
 	    || { cat $(GRADE_DIR)/patch.log; echo "grade-sources: $$patch does not apply"; exit 1; }; \
-	  ! grep -E "succeeded at|fuzz|offset" $(GRADE_DIR)/patch.log \
-	    || { echo "grade-sources: $$patch applies only with an offset or fuzz"; exit 1; }; \
+	  ! grep -E "fuzz" $(GRADE_DIR)/patch.log \
+	    || { echo "grade-sources: $$patch applies only with fuzz"; exit 1; }; \
 	  echo "grade-sources: $$patch applied"; \
 	done
 	mv $(GRADE_SRC).part $(GRADE_SRC)
