@@ -1672,6 +1672,14 @@ module txs_tb;
     result_ready_level = 1'b1;
     write_register(ADDRESS_CLEAR, 32'h6);
 
+    // Set 1 was never loaded, so its steps of 0 quantize every coefficient to 0. Each 4x4
+    // DCT_DCT of this block has a DC of exactly -32768 without saturating, and its squared
+    // error of 2^30 must count in full.
+    select_set(1);
+    queue_block(PATTERN_TILE_CORNERS, -1024);
+    wait_drained();
+    select_set(0);
+
     // saturation, typical table
     typical_config(configuration);
     foreach (flats[index]) begin

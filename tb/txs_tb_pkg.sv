@@ -21,6 +21,7 @@ package txs_tb_pkg;
   localparam int PATTERN_NOISE = 9;
   localparam int PATTERN_DIRECTED = 10;
   localparam int PATTERN_COSINE = 11;
+  localparam int PATTERN_TILE_CORNERS = 12;
   localparam int PATTERNS_RANDOM = 5;
 
   // fixed blocks, chosen by the amplitude argument of PATTERN_DIRECTED
@@ -169,6 +170,14 @@ package txs_tb_pkg;
         for (int row = 0; row < 16; row++) begin
           for (int column = 0; column < 16; column++) begin
             block[row][column] = wave[row % 8];
+          end
+        end
+      end
+      PATTERN_TILE_CORNERS: begin
+        // the top left sample of every 4x4 tile two above the rest
+        for (int row = 0; row < 16; row++) begin
+          for (int column = 0; column < 16; column++) begin
+            block[row][column] = (row % 4 == 0 && column % 4 == 0) ? amplitude + 2 : amplitude;
           end
         end
       end
