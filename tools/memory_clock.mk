@@ -8,8 +8,13 @@ MEMCLK_BUILD ?= build/lp/memory_clock
 MEMCLK_RUNS = $(BENCH_RUNS) held
 MEMCLK_THREADS ?= 2
 MEMCLK_TIMEOUT ?= 600
-MEMCLK_SELFTEST = $(LP_DIR)/memory_clock_selftest
-MEMCLK_FAULTS = lp_memory_gate_held lp_memory_access_dropped
+
+# the self-test's clean copy and its planted faults: release 1.3's, or with MEMCLK_KIND=dense
+# the derivative's
+MEMCLK_KIND ?= lp
+MEMCLK_COPY = build/$(MEMCLK_KIND)/src
+MEMCLK_SELFTEST = build/$(MEMCLK_KIND)/memory_clock_selftest
+MEMCLK_FAULTS = $(MEMCLK_KIND)_memory_gate_held $(MEMCLK_KIND)_memory_access_dropped
 
 # The copy is taken as it stands. Every run goes on after a failing one, so that the report
 # covers all of them; a run that fails, times out or prints no counts fails the check.
@@ -32,14 +37,14 @@ memory-clock:
 	  cat $(MEMCLK_BUILD)/memory_clock.log; \
 	  [ $$status -eq 0 ] && grep -q "^MEMORY CLOCK PASS" $(MEMCLK_BUILD)/memory_clock.log
 
-# Each fault is applied to a fresh copy of build/lp/src under a folder of its own, at the same
-# path below it as in the repository, since the patches name build/lp/src.
+# Each fault is applied to a fresh copy of the clean copy under a folder of its own, at the same
+# path below it as in the repository, since the patches name the copy's path.
 memory-clock-selftest:
-	@test -f $(LP_SRC)/tb/txs_tb.f || { echo "SELFTEST FAIL: no $(LP_SRC) (make lp-sources writes it)"; exit 1; }
+	@test -f $(MEMCLK_COPY)/tb/txs_tb.f || { echo "SELFTEST FAIL: no $(MEMCLK_COPY) (make $(MEMCLK_KIND)-sources writes it)"; exit 1; }
 	@rm -rf $(MEMCLK_SELFTEST)
 	@mkdir -p $(MEMCLK_SELFTEST)
 	@failed=""; \
-	$(MAKE) --no-print-directory memory-clock MEMCLK_SRC=$(LP_SRC) MEMCLK_BUILD=$(MEMCLK_SELFTEST)/clean/check \
+	$(MAKE) --no-print-directory memory-clock MEMCLK_SRC=$(MEMCLK_COPY) MEMCLK_BUILD=$(MEMCLK_SELFTEST)/clean/check \
 	  > $(MEMCLK_SELFTEST)/clean.log 2>&1; status=$$?; \
 	verdict=$$(grep -E "^MEMORY CLOCK (PASS|FAIL)" $(MEMCLK_SELFTEST)/clean.log); \
 	if [ $$status -eq 0 ] && echo "$$verdict" | grep -q "^MEMORY CLOCK PASS"; then \
@@ -49,17 +54,17 @@ memory-clock-selftest:
 	fi; \
 	for fault in $(MEMCLK_FAULTS); do \
 	  case $$fault in \
-	    lp_memory_gate_held) expected="MEMORY CLOCK FAIL: edges without an access at " ;; \
-	    lp_memory_access_dropped) expected="MEMORY CLOCK FAIL: accesses without an edge at " ;; \
+	    *_memory_gate_held) expected="MEMORY CLOCK FAIL: edges without an access at " ;; \
+	    *_memory_access_dropped) expected="MEMORY CLOCK FAIL: accesses without an edge at " ;; \
 	  esac; \
 	  root=$(MEMCLK_SELFTEST)/$$fault; \
-	  mkdir -p $$root/$(LP_DIR); \
-	  cp -r $(LP_SRC) $$root/$(LP_SRC); \
+	  mkdir -p $$root/$(dir $(MEMCLK_COPY)); \
+	  cp -r $(MEMCLK_COPY) $$root/$(MEMCLK_COPY); \
 	  if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -d $$root < tests/faults/$$fault.patch \
 	    > $$root/patch.log 2>&1 || grep -qE "succeeded at|fuzz|offset" $$root/patch.log; then \
 	    cat $$root/patch.log; echo "FAIL $$fault: the patch does not apply cleanly"; failed="$$failed $$fault"; continue; \
 	  fi; \
-	  $(MAKE) --no-print-directory memory-clock MEMCLK_SRC=$$root/$(LP_SRC) MEMCLK_BUILD=$$root/check \
+	  $(MAKE) --no-print-directory memory-clock MEMCLK_SRC=$$root/$(MEMCLK_COPY) MEMCLK_BUILD=$$root/check \
 	    > $$root/check.log 2>&1; status=$$?; \
 	  verdict=$$(grep -E "^MEMORY CLOCK (PASS|FAIL)" $$root/check.log); \
 	  if [ $$status -ne 0 ] && echo "$$verdict" | grep -qF "$$expected"; then \
