@@ -67,11 +67,14 @@ lp-function: grade-function
 	test -d build/lp/src || { echo "lp-function: make lp-sources made no build/lp/src"; exit 1; }
 	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_function -j $(SIGNOFF_THREADS)
 
-# The compact derivative's lock and design checks, after those of the low-power revision. Its
-# sources are release 1.3's copy, so the locked bench of lp-function stands for it.
+# The compact derivative's lock and design checks and the locked bench on its copy, after those
+# of the low-power revision.
 DENSE_SIGNOFF_CONFIG = signoff/txs_dense.toml
 dense-function: lp-function
-	signoff run $(DENSE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/dense_function -j $(SIGNOFF_THREADS)
+	$(MAKE) -j1 dense-sources
+	test -f eco/txs_dense.json || { echo "dense-function: no eco/txs_dense.json"; exit 1; }
+	test -d build/dense/src || { echo "dense-function: make dense-sources made no build/dense/src"; exit 1; }
+	signoff run $(DENSE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/dense_function -j $(SIGNOFF_THREADS)
 
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
@@ -140,15 +143,17 @@ signoff:
 	$(MAKE) -j1 lp-sources
 	$(MAKE) -j1 lp-final
 	$(MAKE) -j1 lp-reference
+	$(MAKE) -j1 dense-sources
 	$(MAKE) -j1 dense-final
 	failed=""; \
 	python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build build 1.0 1.1 1.3 || failed="$$failed rebuilt-releases"; \
+	$(MAKE) -j1 dense-pin-table-check || failed="$$failed pin-table"; \
 	signoff run $(DENSE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_dense -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) -j1 dense-checks || failed="$$failed checks"; \
 	$(MAKE) -j1 dense-checks-selftest || failed="$$failed checks-selftest"; \
 	$(MAKE) -j1 dense-gate-figures || failed="$$failed gate-figures"; \
-	$(MAKE) -j1 memory-clock || failed="$$failed memory-clock"; \
-	$(MAKE) -j1 memory-clock-selftest || failed="$$failed memory-clock-selftest"; \
+	$(MAKE) -j1 dense-memory-clock || failed="$$failed memory-clock"; \
+	$(MAKE) -j1 memory-clock-selftest MEMCLK_KIND=dense || failed="$$failed memory-clock-selftest"; \
 	$(MAKE) -j1 dense-power || failed="$$failed power"; \
 	$(MAKE) -j1 dense-power-selftest || failed="$$failed power-selftest"; \
 	$(MAKE) -j1 dense-handoff || failed="$$failed handoff"; \

@@ -1,9 +1,9 @@
-# Pin plan of the compact derivative: every signal port of release 1.0 on its edge, layer and shape,
-# in its order along the edge, from the table in TXS_PIN_TABLE (flow/pins_query.tcl on the rebuilt
-# 1.0 layout, whose DEF is TXS_PIN_DEF). West and east pins keep their distance from the north
-# edge, so the residual and result pins stay beside the queue SRAMs and the node-cost file. South
-# pins in the clock corner keep their place, and the rest are spread over the shorter edge in
-# proportion. Every pin ends on a routing track of its layer, placed FIRM.
+# Pin plan of the compact derivative: every signal port of release 1.0 on its edge, layer and
+# shape, in its order along the edge, from the table in TXS_PIN_TABLE (release 1.0's pins and die,
+# written by make dense-pin-table from the rebuilt 1.0 layout). West and east pins keep their
+# distance from the north edge, so the residual and result pins stay beside the queue SRAMs and the
+# node-cost file. South pins in the clock corner keep their place, and the rest are spread over
+# the shorter edge in proportion. Every pin ends on a routing track of its layer, placed FIRM.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,13 +11,13 @@ set die [$block getDieArea]
 set die_width [$die xMax]
 set die_height [$die yMax]
 
-set stream [open $::env(TXS_PIN_DEF)]
+set stream [open $::env(TXS_PIN_TABLE)]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line - old_width old_height]} break
+  if {[regexp {^die (\d+) (\d+)$} $line - old_width old_height]} break
 }
 close $stream
 if {![info exists old_width]} {
-  utl::error FLW 931 "pin plan: no DIEAREA in $::env(TXS_PIN_DEF)"
+  utl::error FLW 931 "pin plan: no die line in $::env(TXS_PIN_TABLE)"
 }
 set corner [expr {round(10.0 * $dbu)}]
 set shift [expr {$old_height - $die_height}]

@@ -1,8 +1,9 @@
-# TXS compact derivative of the low-power part (release 1.4) sign-off configuration: release 1.3's
-# function and sources in a smaller 1.6:1 outline at 943 ps, with release 1.0's ports and pin order
+# TXS compact derivative of the low-power part (release 1.4.1) sign-off configuration: release 1.3's
+# function with the quantizer's 31-bit squared error, in a smaller 1.6:1 outline at 943 ps, with
+# release 1.0's ports and pin order
 include = "signoff/txs_dense.limits.toml"
 name = "txs_dense"
-design = "eco/txs_lp.json"
+design = "eco/txs_dense.json"
 
 # axi_clk is clk divided by two outside the block, rising edges aligned, so the domains are
 # timed as one and need no synchronizer between them.
@@ -99,31 +100,31 @@ figure = "clock_skew_ns"
 max = 0.080
 
 # Clock-gate enables held high change no port, so the bench can't see them; the clock-gating
-# testbench must pass on the revision's copy and fail with each of these planted in it.
+# testbench must pass on the derivative's copy and fail with each of these planted in it.
 [[fault]]
-patch = "tests/faults/lp_queue_gate_held.patch"
-command = "make lp-gating"
+patch = "tests/faults/dense_queue_gate_held.patch"
+command = "make dense-gating"
 says = "GATING FAIL queue: enable of u_queue.u_unit_gate still high 200 cycles after the power-up reset"
 
 [[fault]]
-patch = "tests/faults/lp_quantizer_gate_held.patch"
-command = "make lp-gating"
+patch = "tests/faults/dense_quantizer_gate_held.patch"
+command = "make dense-gating"
 says = "u_quantizer.u_gate_4 still high 200 cycles after the power-up reset"
 
 [[fault]]
-patch = "tests/faults/lp_enable_reverted.patch"
-command = "make lp-gating"
+patch = "tests/faults/dense_enable_reverted.patch"
+command = "make dense-gating"
 says = "GATING FAIL held-beat enable-clear"
 
 # A memory clock gate held open, or one that drops an access, changes no port when it is held
 # open and may only show in results when it drops a read, so the memory clock check must pass on
-# the revision's copy over every bench run and fail with each of these planted in it.
+# the derivative's copy over every bench run and fail with each of these planted in it.
 [[fault]]
-patch = "tests/faults/lp_memory_gate_held.patch"
-command = "make memory-clock"
+patch = "tests/faults/dense_memory_gate_held.patch"
+command = "make dense-memory-clock"
 says = "MEMORY CLOCK FAIL: edges without an access at txs_tb.dut.u_queue.g_sram[0].u_sram.u_macro.clk"
 
 [[fault]]
-patch = "tests/faults/lp_memory_access_dropped.patch"
-command = "make memory-clock"
+patch = "tests/faults/dense_memory_access_dropped.patch"
+command = "make dense-memory-clock"
 says = "MEMORY CLOCK FAIL: accesses without an edge at txs_tb.dut.u_cost_engine.u_combiner.u_node_costs.u_macro.rclk"
