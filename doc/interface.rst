@@ -104,7 +104,9 @@ are 11-bit residuals of 10-bit video (-1024 to 1023).
 ``resid_ready`` is high while the queue has room for the beat, neither reset is active, and
 either ``ENABLE`` is set or a block has been started and not finished. So when ``ENABLE`` is
 cleared in the middle of a block, the remaining beats of that block are still accepted and
-``resid_ready`` falls after its 32nd beat. The queue holds 16 complete blocks.
+``resid_ready`` falls after its 32nd beat. The queue holds 16 complete blocks. Complete blocks
+are written to the two queue SRAMs in turn, and the search's reads of an SRAM take priority over
+writes to it, so ``resid_ready`` can also be low for up to 192 cycles while the queue has room.
 
 Each block takes the configuration set that ``CTRL.SET`` selects when its first beat is
 accepted. The section Registers gives the ``clk`` edge at which a ``CTRL`` write takes
@@ -435,7 +437,7 @@ are those of the reference encoder's one-dimensional functions. Products and sum
 stage are exact. The 4-point ADST works on scaled products throughout, so only its four
 rounded outputs are saturated. Apart from the butterfly stages, only the shifted input
 samples (which never reach the limit) and the rounded row results are saturated. Note that a
-flat block of 512 already saturates the 8x8 DCT (its DC would be 32,773), while at 4x4 only
+flat block of 512 already saturates the 8x8 DCT (its DC would be 32,772), while at 4x4 only
 a flat block of -1024 reaches the limit. A transform block in which any value had to be
 saturated is a saturated transform block. The three sizes share one gain, eight times the
 orthonormal transform, so their distortions compare directly.
