@@ -119,8 +119,9 @@ Framing. The unit counts beats itself. Two errors are possible:
 * ``resid_last`` is low on beat 32. The block is complete and is searched normally, with the
   framing flag set in its result. The following beats are discarded up to and including the
   next beat with ``resid_last`` high, and the beat after that starts a new block. The
-  discarded beats are accepted only while ``ENABLE`` is set, so with ``ENABLE`` clear the
-  tail of a late block waits on the port until ``ENABLE`` is set again.
+  discarded beats need no room in the queue, but they are accepted only while ``ENABLE`` is
+  set, so with ``ENABLE`` clear the tail of a late block waits on the port until ``ENABLE``
+  is set again.
 
 Either error sets the sticky bit ``STATUS.FRAMING``.
 
@@ -219,7 +220,9 @@ queue fills, and ``resid_ready`` falls.
 
 Throughput and latency. At full load the unit starts reading a new block from the queue at
 most every 384 cycles, and returns a block's result at most 512 cycles after the block's
-first word is read from the queue, while ``result_ready`` is held high.
+first word is read from the queue, while ``result_ready`` is held high. With no block ahead of
+it in the unit, a block's first word is read at the sixth ``clk`` edge after the edge that
+accepts its 32nd beat.
 
 Clock gating at idle
 --------------------
@@ -314,16 +317,21 @@ The slave follows AXI4-Lite with a 12-bit address, 32-bit data, byte strobes and
 ``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
 
 * Address and write data may arrive in either order, or together. Each is accepted when
-  offered, and the write takes place in the first cycle in which both are held. At most one
-  write is open: neither ``AWREADY`` nor ``WREADY`` rises again until the response has been
-  accepted. ``ARREADY`` is low in the cycle after a write takes place, so every read accepted
-  later returns the written value.
-* Every accepted write to a step register starts the reciprocal divider, even one that
-  changes nothing. ``STATUS.DIVIDING`` is 1 in the ten ``axi_clk`` cycles after the write's
-  cycle, the reciprocal is in the set from the eleventh, and ``AWREADY`` stays low until the
-  twelfth at the earliest, so that no later write can overtake the division.
-* At most one read is open. ``RDATA`` is sampled from the registers in the cycle in which
-  the address is accepted.
+  offered, and the write takes place in the first cycle in which both are held. For every
+  write, ``BVALID`` rises in the cycle after the write takes place. At most one write is
+  open: neither ``AWREADY`` nor ``WREADY`` rises again until the response has been accepted.
+  ``ARREADY`` is low in the cycle after a write takes place, so every read accepted later
+  returns the written value.
+* Every write to a step register that gets OKAY starts the reciprocal divider, even one that
+  changes nothing, and a write answered with SLVERR starts no division. ``STATUS.DIVIDING``
+  is 1 in the ten ``axi_clk`` cycles after the write's cycle, the reciprocal is in the set
+  from the eleventh, and ``AWREADY`` stays low until the twelfth at the earliest, so that no
+  later write can overtake the division. Write data is still accepted while the divider
+  runs, and only the address waits.
+* At most one read is open. ``ARREADY`` is low while a read is open and rises in the cycle
+  after its response is accepted, or a cycle later when a write takes place in the cycle of
+  acceptance. ``RDATA`` is sampled from the registers in the cycle in which the address is
+  accepted.
 * A read and a write to the same register that take place in the same cycle: the read
   returns the value before the write.
 * ``BRESP`` and ``RRESP``: 0 (OKAY), 2 (SLVERR) for a refused write or a write to a
@@ -350,7 +358,8 @@ Registers
      - ``STATUS``
      - RO
      - [0] ``IDLE``. [1] ``FRAMING`` (sticky). [2] ``SATURATED`` (sticky). [3] ``DIVIDING``.
-       [4] set 0 in use. [5] set 1 in use. [12:8] complete blocks queued (0 to 16).
+       [4] set 0 in use. [5] set 1 in use. [12:8] complete blocks in the queue, a block
+       counting until the search has read it for the last time (0 to 16).
    * - 0x008
      - ``CLEAR``
      - WO
@@ -358,7 +367,7 @@ Registers
    * - 0x00C
      - ``RESULTS``
      - RO
-     - [31:0] results returned since the last reset
+     - [31:0] results accepted at the result port since the last reset
    * - 0x010
      - ``ID``
      - RO
@@ -380,18 +389,29 @@ Registers
      - RW
      - [11:0] cost table entry 2w, [27:16] entry 2w+1
 
+Bits outside the listed fields read as zero, and writes to them are ignored.
+
 ``STATUS.IDLE`` is 1 when no block is being received, queued, searched or waiting at the
-result port. ``STATUS.DIVIDING`` is 1 while the divider runs. Set s is in use from the first
-accepted beat of a block that takes it until that block's result is written to the result
-buffer, or until the block is dropped. The sticky bits are set by the core and cleared by a
-``CLEAR`` write. When an event and a clear happen together, the bit stays set.
+result port. The discarded tail of a late block counts as no block, so ``STATUS.IDLE`` is 0
+for only one ``clk`` cycle after each of its beats. ``STATUS.DIVIDING`` is 1 while the
+divider runs. Set s is in use from the first accepted beat of a block that takes it until
+that block's result is written to the result buffer, or until the block is dropped. A result
+is written to the result buffer one ``clk`` edge before ``result_valid`` rises with it when
+the result port holds no other result.
+
+The sticky bits are set by the core and cleared by a ``CLEAR`` write, which acts at ``clk``
+edge 5, counted as in Timing of ``CTRL`` below. ``FRAMING`` is set at the second ``clk``
+edge after the edge that accepts the faulty beat (the early last beat, or the 32nd beat of a
+late block), and ``SATURATED`` at the edge at which the block's result is written to the
+result buffer. A bit that is set and cleared at the same edge stays set.
 
 Configuration sets. Set s is locked while it is in use or while ``ENABLE`` is 1 and
-``CTRL.SET`` is s. A write to a locked set gets SLVERR and changes nothing. A step write of a
-value below 4, judged after the byte strobes are applied, gets SLVERR and changes nothing. Firmware therefore loads the set that is not
-selected while the other one serves the frame, and switches ``CTRL.SET`` between frames.
-All set registers reset to zero. The cost table entry 2w+1 of word 42 does not exist and
-reads as zero.
+``CTRL.SET`` is s. A write to a register of a locked set gets SLVERR and changes nothing,
+while an unmapped address gets DECERR whether or not its set is locked. A step write of a
+value below 4, judged after the byte strobes are applied, gets SLVERR and changes nothing.
+Firmware therefore loads the set that is not selected while the other one serves the frame,
+and switches ``CTRL.SET`` between frames. All set registers reset to zero. The cost table
+entry 2w+1 of word 42 does not exist and reads as zero.
 
 Timing of ``CTRL``. A ``CTRL`` write takes effect at the residual port a fixed number of
 ``clk`` cycles after it is accepted. Here ``clk`` edges are counted from the one at which the
