@@ -1,7 +1,7 @@
 # TXS scan shift mode, both clocks at 100 MHz; the ports and resets keep their functional budgets
 set core_period 10000
 set axi_period 10000
-set scan_enable 1
+set scan_enable free
 
 # input and output delays outside the block on the residual, result and AXI4-Lite ports, and the
 # reset inputs' bound

@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
 # scan enable
 if {$scan_enable ne "free"} {
-  # The mode holds scan_en: low in functional operation, high while chains shift.
+  # The functional mode holds scan_en low.
   set_case_analysis $scan_enable [get_ports scan_en]
 }
 
@@ -87,8 +87,11 @@ set_output_delay {*}$core_reference -min 0 $core_chains
 set_output_delay {*}$axi_reference -max [expr {$axi_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[7]}]
 
-# Layout times scan_en as data, so that the shift paths get their hold buffers. Its delay only
-# sizes the buffer tree to some 11,000 scan-enable pins, since both modes hold the port constant.
+# Layout and the shift mode time scan_en as data. Layout does so to give the shift paths their
+# hold buffers. The shift mode does so because the timer passes no clock through a clock gate whose
+# test enable is held at 1, which would leave every gated register of the chains untimed; with the
+# port free, both the chain links and the capture paths are timed at the shift clock. The delay
+# sizes the buffer tree to some 11,000 scan-enable pins.
 if {$scan_enable eq "free"} {
   set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]

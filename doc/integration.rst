@@ -134,7 +134,10 @@ Macros), and the two clocks' means were 0.3 ps apart. The pipe's clock spine mus
 both pins with the same latency and treat 311 ps as the block's insertion delay, which the
 Liberty models also carry in their arcs.
 
-In the scan shift mode both clocks run at 10 ns (100 MHz).
+In the scan shift mode both clocks run at 10 ns (100 MHz). The shift mode's constraints leave
+``scan_en`` free rather than holding it high, because a timer passes no clock through a clock
+gate whose test enable is held at 1. Every register then keeps its clock, and each chain link
+and capture path is timed for setup and hold at SS and FF.
 
 Resets
 ------

@@ -271,7 +271,8 @@ asynchronously; the outputs then fell at any instant, inside the setup window of
 neighbour's flops, on a path that timing analysis has no launch edge for.
 
 The unit has two modes. In the functional mode ``func`` the clocks run as above. In the scan
-shift mode ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is high. Scan uses
+shift mode ``shift`` both clocks run at 10 ns (100 MHz) and ``scan_en`` is high, though its
+constraints leave the port free so that the clock reaches every gated register. Scan uses
 the kit's SDFH flops. Their output is QN, and the chains invert at each stage. They have no
 asynchronous reset, which is one more reason for synchronous resets. There are eight chains:
 seven on ``clk`` and one on ``axi_clk``, balanced within each domain and stitched after

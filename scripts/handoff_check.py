@@ -9,9 +9,8 @@ import sys
 
 TOLERANCE_PS = 5.0
 
-# mode, corner and the ports freed from case analysis in both sessions. OpenSTA passes no clock
-# edge through a clock gate whose test enable is held at 1, so shift mode is timed with scan_en free.
-SESSIONS = [("func", "SS", ""), ("func", "FF", ""), ("shift", "SS", "scan_en"), ("shift", "FF", "scan_en")]
+# mode and corner of each session
+SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 # port groups of the specification's budgets, and the groups that each mode judges
 GROUPS = [("residual", r"resid_"), ("result", r"result_"), ("AXI4-Lite", r"s_axi_"), ("scan", r"scan_"),
@@ -21,9 +20,7 @@ NOT_JUDGED = [
     "reset ports are not judged: they are bound by set_max_delay -ignore_clock_latency, which a Liberty arc "
     "can't hold, since the view's reset setup arcs count from the clock pin and so take credit for the "
     "clock insertion delay that the bound leaves out",
-    "in shift mode only the scan ports are judged, since the views are of the functional mode; scan_en is "
-    "free on both sides there, since OpenSTA times no register behind a clock gate whose test enable is "
-    "held at 1",
+    "in shift mode only the scan ports are judged, since the views are of the functional mode",
 ]
 PIN_GROUPS = GROUPS[:4] + [("clocks and resets", r"(clk|axi_clk|rst_n|axi_rst_n)$"), ("supply", r"(VDD|VSS)$")]
 
@@ -87,11 +84,11 @@ def read_differences(path):
     return entries
 
 
-def run_session(arguments, side, mode, corner, free_ports):
+def run_session(arguments, side, mode, corner):
     """One timing session; the routed layout's table is made again only when older than its inputs."""
     folder = arguments.routed if side == "routed" else arguments.out
     out = os.path.join(folder, f"{side}_{mode}_{corner}.txt")
-    environment = dict(os.environ, TIMING_SIDE=side, TIMING_CORNER=corner, TIMING_FREE_PORTS=free_ports,
+    environment = dict(os.environ, TIMING_SIDE=side, TIMING_CORNER=corner,
                        TIMING_SDC=os.path.join(arguments.views, f"txs_{mode}.sdc"), TIMING_OUT=out + ".part")
     if side == "routed":
         inputs = [environment["TIMING_SDC"], arguments.spef or os.path.join(arguments.views, "txs.spef"),
@@ -138,9 +135,9 @@ def compare_timing(arguments, differences):
     rows = []
     faults = []
     notes = []
-    for mode, corner, free_ports in SESSIONS:
-        routed, references = read_table(run_session(arguments, "routed", mode, corner, free_ports))
-        model, _ = read_table(run_session(arguments, "model", mode, corner, free_ports))
+    for mode, corner in SESSIONS:
+        routed, references = read_table(run_session(arguments, "routed", mode, corner))
+        model, _ = read_table(run_session(arguments, "model", mode, corner))
         if set(routed) != set(model):
             faults.append(f"{mode} {corner}: ports differ, only routed {sorted(set(routed) - set(model))[:3]}, "
                           f"only in the view {sorted(set(model) - set(routed))[:3]}")
@@ -547,8 +544,8 @@ def main():
 
     if arguments.routed_only:
         try:
-            for mode, corner, free_ports in SESSIONS:
-                read_table(run_session(arguments, "routed", mode, corner, free_ports))
+            for mode, corner in SESSIONS:
+                read_table(run_session(arguments, "routed", mode, corner))
         except Unreadable as error:
             print(f"HANDOFF CHECK FAIL: routed layout not timed: {error}")
             sys.exit(1)

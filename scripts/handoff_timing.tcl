@@ -90,10 +90,6 @@ if {$side eq "model"} {
 # The hand-off constraints, one command at a time, without the port drivers, as the Liberty views
 # were written. On the model the derates of the block's own cells are left out, since its arcs
 # carry them, and a reference pin becomes its early or late clock arrival.
-# TIMING_FREE_PORTS lose their case analysis. OpenSTA passes no clock edge through a clock gate
-# whose test enable is held at 1, so the shift mode's scan_en would leave the gated registers
-# untimed.
-set free_ports [expr {[info exists ::env(TIMING_FREE_PORTS)] ? $::env(TIMING_FREE_PORTS) : {}}]
 set file [open $::env(TIMING_SDC)]
 set text [read $file]
 close $file
@@ -112,13 +108,7 @@ foreach line [split $text "\n"] {
     set command ""
     continue
   }
-  set freed 0
-  foreach port $free_ports {
-    if {$word eq "set_case_analysis" && [string first "\{$port\}" $command] >= 0} {
-      set freed 1
-    }
-  }
-  if {$word in {current_design set_driving_cell} || $freed
+  if {$word in {current_design set_driving_cell}
       || ($side eq "model" && [string match {set_timing_derate*get_lib_cells*} $command])} {
     dict incr skipped $word
     set command ""
