@@ -135,3 +135,9 @@ says = "MEMORY CLOCK FAIL: edges without an access at txs_tb.dut.u_queue.g_sram[
 patch = "tests/faults/dense_memory_access_dropped.patch"
 command = "make dense-memory-clock"
 says = "MEMORY CLOCK FAIL: accesses without an edge at txs_tb.dut.u_cost_engine.u_combiner.u_node_costs.u_macro.rclk"
+
+# Power and the static drop are judged over the full-load part of the workload run, which the
+# bench marks with its FIGURE lines.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
