@@ -6,17 +6,32 @@ SIGNOFF_THREADS ?= 8
 # the flow scripts read the platform from the environment
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: test function eco-function grade-function lp-function dense-function layout-checks
-test: dense-function layout-checks gating
+# The landing test, on the delivered release: the derivative's copy is written first, and its
+# function checks then run beside its layout to placement.
+.PHONY: test function eco-function grade-function lp-function dense-function layout-checks dense-layout-checks
+test:
+	$(MAKE) -j1 dense-sources lp-sources
+	$(MAKE) -j2 dense-function dense-layout-checks
 
-# the layout to global placement and what is judged on it, beside the function checks under -j2;
-# the flow itself runs one step at a time, since its stages share files
+# release 1.0's layout to global placement and what is judged on it; the flow itself runs one step
+# at a time, since its stages share files
 layout-checks: model-test
 	$(MAKE) -j1 place
 	$(MAKE) -j1 early
 	$(MAKE) -j1 equiv
 	$(MAKE) -j1 checks CHECKS_LAYOUT=place
 	$(MAKE) -j1 checks-selftest CHECKS_LAYOUT=place
+
+# The same for the derivative, from its copy, in its outline with release 1.0's pins from the
+# committed table. The utilization check reads release 1.3's synthesized netlist, from which the
+# outline was made, beside the derivative's own.
+dense-layout-checks: model-test
+	$(MAKE) -j1 lp-synth
+	$(MAKE) -j1 dense-place
+	$(MAKE) -j1 early $(DENSE_FLOW_VARS)
+	$(MAKE) -j1 equiv $(DENSE_FLOW_VARS)
+	$(MAKE) -j1 checks CHECKS_LAYOUT=place $(DENSE_CHECKS_VARS) CHECKS_NETLIST=$(DENSE_FLOW)/synth/txs.v
+	$(MAKE) -j1 checks-selftest CHECKS_LAYOUT=place $(DENSE_CHECKS_VARS) CHECKS_NETLIST=$(DENSE_FLOW)/synth/txs.v
 
 include tools/sim.mk
 include tools/eco_sim.mk
@@ -33,13 +48,14 @@ include scripts/lp_power.mk
 include scripts/dense_power.mk
 include scripts/rebuild.mk
 
-# testbench, coverage, mutants, planted faults and the locked limits
+# Release 1.0's testbench, coverage, mutants, planted faults and the locked limits. The earlier
+# releases' function checks below run in a chain, one at a time; tb/pending lists the extremes run
+# that each of them fails.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function -j $(SIGNOFF_THREADS)
 
-# The same on the release 1.1 ECO's patched copy, after those of the release, so that the landing
-# test keeps two jobs at a time. Coverage is left to the release's RTL, which the patch changes by
-# one term.
+# The same on the release 1.1 ECO's patched copy, after those of release 1.0. Coverage is left to
+# the release's RTL, which the patch changes by one term.
 ECO_CONFIG = signoff/txs_eco.toml
 eco-function: function
 	$(MAKE) -j1 eco-sources
@@ -67,14 +83,15 @@ lp-function: grade-function
 	test -d build/lp/src || { echo "lp-function: make lp-sources made no build/lp/src"; exit 1; }
 	signoff run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_function -j $(SIGNOFF_THREADS)
 
-# The compact derivative's lock and design checks and the locked bench on its copy, after those
-# of the low-power revision.
+# The compact derivative's lock, design, bench, coverage and mutants on its copy, and the
+# clock-gating bench there. The planted faults run in the release's sign-off.
 DENSE_SIGNOFF_CONFIG = signoff/txs_dense.toml
-dense-function: lp-function
-	$(MAKE) -j1 dense-sources
+dense-function:
 	test -f eco/txs_dense.json || { echo "dense-function: no eco/txs_dense.json"; exit 1; }
-	test -d build/dense/src || { echo "dense-function: make dense-sources made no build/dense/src"; exit 1; }
-	signoff run $(DENSE_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/dense_function -j $(SIGNOFF_THREADS)
+	test -d build/dense/src || { echo "dense-function: no build/dense/src, make dense-sources"; exit 1; }
+	signoff run $(DENSE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/dense_function \
+	  -j $(SIGNOFF_THREADS)
+	$(MAKE) -j1 dense-gating
 
 # Small picture of the routed layout for the README: cells and macros, the upper power mesh half
 # transparent, and the clock trunks and H-trees widened and drawn in one colour on top. For the
