@@ -2,6 +2,7 @@
 set core_period 10000
 set axi_period 10000
 set scan_enable free
+set scan_enable_delay 5000
 
 # input and output delays outside the block on the residual, result and AXI4-Lite ports, and the
 # reset inputs' bound

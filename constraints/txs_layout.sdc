@@ -2,6 +2,7 @@
 set core_period 943
 set axi_period 1886
 set scan_enable free
+set scan_enable_delay 0
 
 # input and output delays outside the block on the residual, result and AXI4-Lite ports, and the
 # reset inputs' bound

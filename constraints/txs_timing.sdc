@@ -1,6 +1,6 @@
-# Clocks, ports and exceptions of TXS. The mode file sets the periods, scan_en, the port budgets
-# (resid_delay, result_delay, axi_delay: the external share of each path) and the reset bound.
-# Times in ps, capacitances in fF.
+# Clocks, ports and exceptions of TXS. The mode file sets the periods, scan_en and its delay, the
+# port budgets (resid_delay, result_delay, axi_delay: the external share of each path) and the
+# reset bound. Times in ps, capacitances in fF.
 
 # core clock
 create_clock -name clk -period $core_period [get_ports clk]
@@ -88,12 +88,13 @@ set_output_delay {*}$axi_reference -max [expr {$axi_period / 2}] [get_ports {sca
 set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[7]}]
 
 # Layout and the shift mode time scan_en as data. Layout does so to give the shift paths their
-# hold buffers. The shift mode does so because the timer passes no clock through a clock gate whose
-# test enable is held at 1, which would leave every gated register of the chains untimed; with the
-# port free, both the chain links and the capture paths are timed at the shift clock. The delay
-# sizes the buffer tree to some 11,000 scan-enable pins.
+# hold buffers, with no delay outside, so that the buffer tree to some 11,000 scan-enable pins is
+# sized for a full period. The shift mode does so because the timer passes no clock through a
+# clock gate whose test enable is held at 1, which would leave every gated register of the chains
+# untimed; with the port free, both the chain links and the capture paths are timed at the shift
+# clock, and the tester takes half the period, as at the scan inputs.
 if {$scan_enable eq "free"} {
-  set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_reference -max $scan_enable_delay [get_ports scan_en]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }
 

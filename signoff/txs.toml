@@ -46,12 +46,12 @@ modes = ["shift"]
 input_ns = [0.0, 0.850]
 output_ns = [0.0, 0.850]
 
-# In shift mode scan_en is timed as data with the whole period inside the block, since its tree
-# reaches some 11,000 pins; the tester holds it through the shift.
+# In shift mode scan_en is timed as data, with half the period outside the block as for the
+# scan inputs.
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_pct = [0.0, 50.0]
 
 # Scan ports get half the period of their chain's clock, in either mode.
 [[timing.port]]
