@@ -18,9 +18,6 @@ export PLACE_DENSITY = 0.79
 export TXS_COLUMN_MAX_HEIGHT = 119
 export MACRO_PLACEMENT_TCL = $(TXS_ROOT)/flow/macro_place_dense.tcl
 
-# release 1.0's grid with M8 and M9 straps at half the pitch
-export PDN_TCL = $(TXS_ROOT)/flow/pdn_dense.tcl
-
 # pins of release 1.0 in its order along each edge, placed by the derivative's own plan
 export FOOTPRINT_TCL = $(TXS_ROOT)/flow/pins_dense.tcl
 
