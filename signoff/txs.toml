@@ -72,7 +72,7 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "both resets are asynchronous at the pins and pass two-flop synchronizers on assertion and release"
 
 # ports that the netlist leaves unread or constant
