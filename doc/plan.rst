@@ -950,9 +950,12 @@ low, so the input buffer, the hold buffers and the register behind each residual
 every idle cycle. The idle bar stands only 0.042 mW over release 1.3, and the trials' idle totals
 moved by 0.057 mW, nearly all of it in the queue's input paths. Two steps keep them short and
 small. After global placement, the first cell behind a residual input that lands farther than
-60 um from its pin moves with the buffers on its way beside the queue's other input registers at
-its pin's height (``flow/global_place_dense.tcl``; in the trials only ``u_queue.beat_last`` did,
-pulled east by its fanout). Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
+40 um from its pin moves with the buffers on its way beside the queue's other input registers at
+its pin's height (``flow/global_place_dense.tcl``). At 60 um only ``u_queue.beat_last`` and the
+gate behind ``resid_valid`` moved, pulled east by their fanout, and in release 1.4.1's first
+layouts the registers of ``resid_data[80]`` to ``resid_data[98]`` stayed 38 to 48 um from their
+pins, with input buffers pushed up the channel between the queue SRAMs, so that the longest
+wire reached 68.8 um against release 1.3's 68.1 um. Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which
 give the same delay with fewer and smaller cells than the BUFx4 that release 1.3's list leaves it:
 in the first layout of the chosen outline the 130 input paths carried 557 BUFx2 and BUFx4 cells
 and the queue drew 0.28 mW of combinational power at idle, and with the delay cells 373 cells
@@ -963,7 +966,10 @@ since the sign-off command's RTL check pairs it with its RTL gate only there. In
 core the tap with most of the queue's gated registers lay near the centre, and the nearest net of
 the queue gate's tree was 91 to 163 um from the SRAM clock pins; that wire broke the clock slew
 limit in one trial. The derivative keeps each unit gate that has memory gates below it at the tap
-nearest them (``TXS_UNIT_GATE_AT_MEMORIES``), and its copies take the other taps.
+whose farthest memory clock pin is nearest (``TXS_UNIT_GATE_AT_MEMORIES``), and its copies take
+the other taps. The transpose's eight memory gates span the 112 um column; the tap nearest most
+of them, which release 1.4 took, left the top bank's gates 70 um from the gate's tree in release
+1.4.1's first layout, and the top bank's read clock arrived at 382.8 ps at SS.
 
 Checks of the derivative. ``signoff/txs_dense.toml`` includes the derivative's locked limits and
 release 1.3's design description, with a [frozen] table against the rebuilt 1.0 DEF that keeps

@@ -226,25 +226,44 @@ proc drive_taps {clock taps} {
 
     # With TXS_UNIT_GATE_AT_MEMORIES, a gate whose tree must also clock memory gates stays at the
     # tap nearest them instead. The memory gates hang on the gate's own tree, not on a copy's, and
-    # in a small core the tap with the most loads can lie across the die from the macros.
+    # in a small core the tap with the most loads can lie across the die from the macros. Each
+    # memory gate will stand beside its macro's clock pin, and the tap is the one whose farthest
+    # such pin is nearest: the transpose's eight gates span the 112 um column, and the tap
+    # nearest most of them left the top bank's gates 70 um away, 70 ps late at SS.
     if {[info exists ::env(TXS_UNIT_GATE_AT_MEMORIES)] && $::env(TXS_UNIT_GATE_AT_MEMORIES)} {
-      set memory_taps {}
+      set memory_pins {}
       foreach {memory_gate memory_net} $::memory_clock_gates {
         if {$memory_net eq $gated} {
-          lappend memory_taps [lindex [nearest_tap $taps {*}[location $memory_gate]] 3]
+          foreach load [[[$memory_gate findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set box [$load getBBox]
+              lappend memory_pins [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            }
+          }
         }
       }
-      if {[llength $memory_taps]} {
-        set counts [dict create]
-        foreach tap $memory_taps {
-          dict incr counts $tap
+      if {[llength $memory_pins]} {
+        set memory_tap ""
+        set memory_reach inf
+        foreach tap $taps {
+          lassign $tap tap_net tap_x tap_y tap_name
+          set farthest 0
+          foreach pin $memory_pins {
+            lassign $pin pin_x pin_y
+            set farthest [expr {max($farthest, abs($tap_x - $pin_x) + abs($tap_y - $pin_y))}]
+          }
+          if {$farthest < $memory_reach} {
+            set memory_tap $tap_name
+            set memory_reach $farthest
+          }
         }
-        set memory_tap [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
         set ranked [concat [list [list $memory_tap 0]] [lsearch -all -inline -not -index 0 $ranked $memory_tap]]
         if {![dict exists $loads $memory_tap]} {
           dict set loads $memory_tap {}
         }
-        puts "Clock tree: [$gate getName] stays at tap $memory_tap beside its [llength $memory_taps] memory clock gates"
+        puts [format "Clock tree: %s stays at tap %s beside its %d memory clock gates, the farthest pin %.1f um away" \
+          [$gate getName] $memory_tap [llength $memory_pins] $memory_reach]
       }
     }
     [$gate findITerm CLK] disconnect

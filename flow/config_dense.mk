@@ -23,7 +23,7 @@ export FOOTPRINT_TCL = $(TXS_ROOT)/flow/pins_dense.tcl
 
 # residual input registers kept near their pins after global placement
 export POST_GLOBAL_PLACE_TCL = $(TXS_ROOT)/flow/global_place_dense.tcl
-export TXS_RESIDUAL_REACH = 60
+export TXS_RESIDUAL_REACH = 40
 
 # the memory clock gates' unit gates stay at the taps nearest their gates
 export TXS_UNIT_GATE_AT_MEMORIES = 1
