@@ -197,7 +197,7 @@ dense-power-selftest:
 	$(MAKE) -j1 dense-power-judge-selftest DENSE_POWER=$(DENSE_POWER)
 
 # the hand-off views of the derivative and their read-back
-DENSE_HANDOFF_VARS = HANDOFF_RELEASE=1.4 HANDOFF_DIR=$(DENSE_DIR)/handoff HANDOFF_LOGS=$(DENSE_DIR)/handoff_logs \
+DENSE_HANDOFF_VARS = HANDOFF_RELEASE=1.4.1 HANDOFF_DIR=$(DENSE_DIR)/handoff HANDOFF_LOGS=$(DENSE_DIR)/handoff_logs \
   HANDOFF_CHECK=$(DENSE_DIR)/handoff_check HANDOFF_ODB=$(DENSE_ORFS_RESULTS)/6_final.odb \
   HANDOFF_SPEF=$(DENSE_ORFS_RESULTS)/6_final.spef HANDOFF_GDS=$(DENSE_ORFS_RESULTS)/6_final.gds \
   HANDOFF_NETLIST=$(DENSE_ORFS_RESULTS)/6_final.v HANDOFF_SPARES=$(DENSE_DIR)/spare_cells.txt \
