@@ -142,16 +142,16 @@ readme-picture-dense:
 	$(MAKE) --no-print-directory readme-picture PICTURE_DEF=$(DENSE_FLOW)/txs_final.def PICTURE_SPARES=1 \
 	  PICTURE_OUT=doc/txs_dense.png
 
-# Release 1.4, the compact derivative of the low-power part, from a clean build: the 1.0 layout
-# rebuilt and checked against run record r9 (its DEF is the derivative's frozen start and its pins
-# the pin plan's source), release 1.1's ECO layout rebuilt and measured as the power baseline,
-# releases 1.0, 1.1 and 1.3 as rebuilt compared with the table of release checksums,
-# release 1.3's layout rebuilt, checked against its entry in the table of release checksums and
-# measured as the power reference, the derivative's layout, the sign-off command on
-# signoff/txs_dense.toml with the release bars, the own checks and their self-tests on the
-# derivative's layout, the memory clock check over every bench run and its self-test, the power
-# against the ratios, release 1.3 and the baseline, and the 1.4 hand-off views read back. Every
-# part runs, and the target fails if any part failed.
+# Release 1.4.1, the repaired compact derivative of the low-power part, from a clean build: the 1.0
+# layout rebuilt and checked against run record r9 (its DEF is the derivative's frozen start, and
+# the committed pin table must be its pins), release 1.1's ECO layout rebuilt and measured as the
+# power baseline, releases 1.0, 1.1 and 1.3 as rebuilt compared with the table of release
+# checksums, release 1.3's layout rebuilt, checked against its entry in the table of release
+# checksums and measured as the power reference, the derivative's copy and layout, the sign-off
+# command on signoff/txs_dense.toml with the release bars, the own checks and their self-tests on
+# the derivative's layout, the memory clock check over every bench run on the derivative's copy
+# and its self-test, the power against the ratios, release 1.3 and the baseline, and the 1.4.1
+# hand-off views read back. Every part runs, and the target fails if any part failed.
 signoff:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-sources
@@ -177,7 +177,7 @@ signoff:
 	$(MAKE) -j1 handoff-check $(DENSE_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(DENSE_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff: releases 1.0, 1.1 and 1.3 rebuilt equal to the table, and release 1.4 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with releases 1.3 and 1.1, and the hand-off read-back"
+	echo "make signoff: releases 1.0, 1.1 and 1.3 rebuilt equal to the table, and release 1.4.1 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with releases 1.3 and 1.1, and the hand-off read-back"
 
 # Release 1.3 (make signoff-1.3), the low-power revision of the 1.06 GHz part, from a clean build: the 1.0 layout
 # rebuilt and checked against run record r9 (its DEF is the revision's frozen start and its pins
