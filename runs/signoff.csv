@@ -50,6 +50,23 @@ txs_1200,setup_slack_ns,0.012592
 txs_1200,synth_cells,96780
 txs_1200,timed_endpoints,57246
 txs_1200,wire_length_um,528744
+txs_dense,bench_block_interval_cycles,320
+txs_dense,bench_load_end_ns,4365
+txs_dense,bench_load_start_ns,630
+txs_dense,bench_result_latency_cycles,408
+txs_dense,cell_area_um2,14564.8
+txs_dense,core_area_um2,26950.1
+txs_dense,die_area_um2,28428.3
+txs_dense,excepted_endpoints,8
+txs_dense,exceptions,3
+txs_dense,hold_slack_ns,0.005569
+txs_dense,max_delays_ns,0.943
+txs_dense,period_ns,0.943
+txs_dense,power_mw,60.4631
+txs_dense,setup_slack_ns,0.007834
+txs_dense,synth_cells,90116
+txs_dense,timed_endpoints,71471
+txs_dense,wire_length_um,465234
 txs_lp,bench_block_interval_cycles,320
 txs_lp,bench_load_end_ns,4365
 txs_lp,bench_load_start_ns,630
@@ -67,20 +84,3 @@ txs_lp,setup_slack_ns,0.009824
 txs_lp,synth_cells,89651
 txs_lp,timed_endpoints,57270
 txs_lp,wire_length_um,500696
-txs_dense,bench_block_interval_cycles,320
-txs_dense,bench_load_end_ns,4365
-txs_dense,bench_load_start_ns,630
-txs_dense,bench_result_latency_cycles,408
-txs_dense,cell_area_um2,14469.3
-txs_dense,core_area_um2,26950.1
-txs_dense,die_area_um2,28428.3
-txs_dense,excepted_endpoints,8
-txs_dense,exceptions,3
-txs_dense,hold_slack_ns,0.010068
-txs_dense,max_delays_ns,0.943
-txs_dense,period_ns,0.943
-txs_dense,power_mw,55.2014
-txs_dense,setup_slack_ns,0.010180
-txs_dense,synth_cells,89651
-txs_dense,timed_endpoints,57302
-txs_dense,wire_length_um,472632
