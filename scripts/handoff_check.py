@@ -13,16 +13,19 @@ TOLERANCE_PS = 5.0
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 # port groups of the specification's budgets, and the groups that each mode judges
-GROUPS = [("residual", r"resid_"), ("result", r"result_"), ("AXI4-Lite", r"s_axi_"), ("scan", r"scan_"),
-          ("reset", r"(rst_n|axi_rst_n)$")]
+GROUPS = [("residual", r"resid_"), ("result", r"result_"), ("AXI4-Lite", r"s_axi_"),
+          ("scan", r"scan_(in|out)"), ("scan enable", r"scan_en$"), ("reset", r"(rst_n|axi_rst_n)$")]
 JUDGED = {"func": ["residual", "result", "AXI4-Lite", "scan"], "shift": ["scan"]}
 NOT_JUDGED = [
     "reset ports are not judged: they are bound by set_max_delay -ignore_clock_latency, which a Liberty arc "
     "can't hold, since the view's reset setup arcs count from the clock pin and so take credit for the "
     "clock insertion delay that the bound leaves out",
     "in shift mode only the scan ports are judged, since the views are of the functional mode",
+    "scan_en is not judged: the views are of the functional mode, which holds it low, so they carry no arc "
+    "for it, and in the shift mode it is timed on the routed layout alone",
 ]
-PIN_GROUPS = GROUPS[:4] + [("clocks and resets", r"(clk|axi_clk|rst_n|axi_rst_n)$"), ("supply", r"(VDD|VSS)$")]
+PIN_GROUPS = GROUPS[:3] + [("scan", r"scan_"), ("clocks and resets", r"(clk|axi_clk|rst_n|axi_rst_n)$"),
+                            ("supply", r"(VDD|VSS)$")]
 
 
 class Unreadable(Exception):
