@@ -601,7 +601,7 @@ written.
      - Moderate
      - Idle power is measured on each trial and is part of the choice. The pin plan keeps the
        residual pins at their distance from the north edge and the queue SRAMs, and the first
-       cell behind a residual input that lands more than 60 um from its pin after global
+       cell behind a residual input that lands more than 40 um from its pin after global
        placement moves beside the other input registers at its pin's height.
      - Idle total and residual wire length of each trial in run record r21; the residual wire
        check against release 1.3's layout (``make residual-wires`` and its self-test); the power

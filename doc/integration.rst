@@ -17,8 +17,9 @@ apart from the clock gating, which the patched interface specification of releas
 in its section Clock gating at idle.
 
 Release 1.2, the 1.2 GHz speed grade, release 1.3, the low-power revision of the 1.06 GHz
-part, and release 1.4, its compact derivative, are described in sections of their own at the end
-of these notes, with how each differs from the release before it.
+part, and release 1.4.1, its compact derivative, which replaces release 1.4, are described in
+sections of their own at the end of these notes, with how each differs from the release before
+it.
 
 Views
 -----
@@ -216,8 +217,10 @@ every strap. Signals inside the block use M1 to M7, and M8 and M9 carry its powe
 
 The block's static drop is held to 3% of the supply on each rail, measured from its M9 pins
 with each 256x128 SRAM taken as 3 mW and each 64x64 register file as 1.5 mW (13.5 mW for the
-seven macros), at the power of the full-load testbench run. The closing run measured 2.38% on
-``VDD`` and 2.25% on ``VSS``. The drop of the chip's grid up to those pins adds to the
+seven macros) added to the macros' own power, at the power of the workload testbench run. The
+closing run measured 2.38% on ``VDD`` and 2.25% on ``VSS``, averaged over the whole run
+(configuration, full load, drains and paced blocks); release 1.4.1 takes the full-load part
+alone. The drop of the chip's grid up to those pins adds to the
 block's, so the chip's budget must leave the block its 3%.
 
 Scan
@@ -470,16 +473,23 @@ smaller than these figures say.
 Release 1.3's figures come from run record r19 (``make signoff`` from a fresh clone); the
 targets and their results are in the README.
 
-Release 1.4: the compact derivative of the low-power part
----------------------------------------------------------
+Release 1.4.1: the compact derivative of the low-power part
+-----------------------------------------------------------
 
-Release 1.4 (``txs_dense``) is release 1.3 in a smaller slot: the same function, ports,
-registers, interface behaviour, memory clock gates and power measures, with ``clk`` at 943 ps,
+Release 1.4.1 (``txs_dense``) is release 1.3 in a smaller slot: the same ports, registers,
+interface behaviour, memory clock gates and power measures, with ``clk`` at 943 ps,
 ``axi_clk`` at 1886 ps and scan shift at 10 ns, in a die of 213.138 x 133.380 um (28,428 um2)
 against release 1.0's 236.412 x 147.960 um (34,980 um2). Its cells, clock tree and wiring are a
 new layout, and every port keeps its edge, layer, pin shape and place in the order along its
 edge, so the chip's wiring to the block keeps its order while the pins move with the shorter
 edges.
+
+Release 1.4.1 replaces release 1.4, the first layout of this slot, which keeps a fault that
+releases 1.0 to 1.3 share. With a configuration set that was never loaded (steps of 0), a
+coefficient of exactly -32768 lost its squared error of 2^30, so a search under such a set could
+pick a tree whose cost leaves it out. Release 1.4.1's quantizer carries the square in 31 bits,
+and the interface specification's rule (section Quantizer and distortion) now holds for every
+coefficient. Its pins, outline and views are those of release 1.4, from a new layout.
 
 How it differs from release 1.3 at the chip:
 
@@ -489,14 +499,16 @@ How it differs from release 1.3 at the chip:
 - The port budgets, the reset bound, the clock targets and the supply network are release 1.0's.
 - The spare groups are release 1.1's cells, one group per 25 x 25 um tile of standard-cell area,
   37 groups in this outline (444 cells), listed in ``txs_spare_cells.txt``.
-- The views are the same set as release 1.3's, from the derivative's routed database.
+- The views are the same set as release 1.3's, from the derivative's routed database. The
+  shift mode's constraints leave ``scan_en`` free, as in every release's handed-off
+  ``txs_shift.sdc`` now, and give it half the 10 ns period outside the block.
 
-.. list-table:: Pins of release 1.4 (um along each edge from the die's southwest corner)
+.. list-table:: Pins of release 1.4.1 (um along each edge from the die's southwest corner)
    :header-rows: 1
 
    * - Ports
      - Edge, layers
-     - Release 1.4
+     - Release 1.4.1
      - Release 1.0 to 1.3
    * - ``resid_*`` (131)
      - west, M4 and M6
@@ -534,39 +546,49 @@ Port timing of the derivative at SS and FF, timed without a port driver as its L
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - ``resid_*``
-     - 23.7
-     - 18.9
+     - 43.4
+     - 0.8
    * - ``result_*``
-     - 28.3
-     - 44.4
+     - 34.0
+     - 29.4
    * - ``s_axi_*``
-     - 204.8
-     - 15.9
-   * - ``scan_*``
-     - 184.2
-     - 19.7
+     - 222.3
+     - 16.7
+   * - ``scan_in*``, ``scan_out*``
+     - 103.8
+     - 20.8
 
-The views were read back against the routed layout: every judged port within 5 ps of the routed
-layout's own timing, but three differences on the AXI read path (``s_axi_araddr[9]`` setup at SS
-and FF, ``s_axi_araddr[7]`` hold at SS, up to 14.5 ps), where the view follows the router's timer
-on AO331x1, AO332x1, OA331x1 and OA332x1 cells; each is on the pessimistic side.
+The residual inputs' hold at FF is thin with an ideal input edge (0.8 ps at ``resid_data[10]``,
+1.1 ps at ``resid_data[1]``); with the specification's BUFx4 port driver the layout keeps at
+least 5.6 ps, so a source that drives these inputs faster than that should add hold delay on its
+side. The views were read
+back against the routed layout: every judged port within 5 ps of the routed layout's own timing,
+but two differences on the AXI read path (``s_axi_araddr[7]`` hold, 22.5 ps at SS and 13.7 ps at
+FF), where the view follows the router's timer on OA331x1 and AO332x1 cells; each is on the
+pessimistic side. ``scan_en`` has no arc in the views, which are of the functional mode.
 
 Clocks. The trees are built as in release 1.3, of LVT buffers and clock gates, to the same
 targets, with the trunk and the two-level H-tree scaled to the smaller core; a unit gate with
-memory clock gates below it stays at the tap nearest them. At SS the mean insertion of ``clk``'s
-registers is 305.8 ps, the latest register is clocked at 321.7 ps and the latest macro clock pin
-at 311.1 ps (an estimate from the macros' typical views); ``axi_clk``'s registers lie at 291.9
-to 323.5 ps. The sign-off command's mean latency is 302.6 ps and its skew 53.1 ps. The memory
-gates' enables meet setup at SS against the gates' own clock pins with 14.4 ps (the second SRAM's
-select) to 606.6 ps to spare.
+memory clock gates below it stays at the tap whose farthest memory clock pin is nearest. At SS
+the mean insertion of ``clk``'s registers is 301.7 ps, the latest register is clocked at 319.1
+ps and the latest macro clock pin at 307.2 ps (an estimate from the macros' typical views);
+``axi_clk``'s registers lie at 285.0 to 322.8 ps. The sign-off command's mean latency is 297.7
+ps and its skew 44.3 ps. The memory gates' enables meet setup at SS against the gates' own clock
+pins with 41.1 ps (the second SRAM's select) to 640.4 ps to spare.
 
-Power. At TT with the bench's activity, memory outputs included, the block draws 99.80 mW at full
-load, 23.81 mW at quarter load and 1.46 mW at idle, against 101.86, 24.41 and 1.60 mW for
-release 1.3 measured the same way; the standard cells take 83.23, 19.53 and 0.56 mW. Hold repair
-on the residual inputs uses the kit's delay cells, which toggle with the residual data while
-``resid_valid`` is low, so an idle source that holds its data lines still draws less than these
-idle figures. The supply network and its drop limit are release 1.0's, and the static drop is
-1.70% of the supply. As for release 1.3, the macro figures rest on the kit's memory views.
+Power. At TT with the bench's activity, memory outputs included, the project's power runs give
+101.08 mW at full load, 24.09 mW at quarter load and 1.478 mW at idle, against 101.86, 24.41
+and 1.60 mW for release 1.3 measured the same way; the standard cells take 84.50, 19.82
+and 0.58 mW. These runs propagate the registers' and memories' activity through the logic,
+which counts more toggles in the arithmetic than occur. The sign-off command simulates the
+final netlist over the same full-load window and finds 60.46 mW, 30.39 mW in the standard
+cells and 30.07 mW in the macros (their Liberty power and the 13.5 mW that the drop limit
+assumes); neither counts glitches. At that power the static drop is 1.83% on ``VDD`` and 1.63%
+on ``VSS``, at the transpose register files in the middle of the die, over release 1.0's supply
+network. Hold repair on the residual inputs uses the kit's delay cells, which toggle with the
+residual data while ``resid_valid`` is low, so an idle source that holds its data lines still
+draws less than these idle figures. As for release 1.3, the macro figures rest on the kit's
+memory views.
 
-Release 1.4's figures come from run record r23 (``make signoff`` from a fresh clone); the
+Release 1.4.1's figures come from run record r26 (``make signoff`` from a fresh clone); the
 targets and their results are in the README.

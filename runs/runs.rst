@@ -294,3 +294,25 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - every layout equal to the table
      - (releases' own)
      - r24_release_commit_reruns
+   * - r25
+     - ab245ea to d2b5a01
+     - release 1.4.1's copy: four routed layouts of the derivative (A, B, C, E), whole sign-off runs on B and E, the landing test on the derivative
+     - +7.8 (sign-off, E)
+     - 0
+     - +5.6 ps (sign-off, E)
+     - not recorded
+     - 0
+     - 100,120 placed (E)
+     - 14,565 placed (E)
+     - r25_dense_repair
+   * - r26
+     - d2b5a01
+     - release 1.4.1 from a fresh clone: make signoff, SIGNOFF PASS of txs_dense with the release bars; every part but the hand-off read-back and its self-test, which passed on df34b2d's script in the same build
+     - +7.8 (sign-off)
+     - 0
+     - +5.6 ps (sign-off)
+     - not recorded
+     - 0
+     - 100,120 placed
+     - 14,565 placed
+     - r26_dense_repair_release

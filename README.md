@@ -7,13 +7,13 @@ ADST_ADST. Each candidate is transformed rows first, quantized with the frame's 
 priced in 1/512 bit from a cost table that firmware loads over AXI4-Lite, and the tree of least
 distortion plus lambda times rate is returned on a 96-bit result port with the kernel of every
 leaf. It is built as one flat ASAP7 macro with two SRAMs and five register files, at 943 ps
-(releases 1.0, 1.1, 1.3 and 1.4) and at 833 ps (release 1.2, the 1.2 GHz speed grade), and most of
-its clock is gated off when it is idle. Release 1.3 gates every memory clock port as well, and
-release 1.4 puts release 1.3 into a die 19% smaller.
+(releases 1.0, 1.1, 1.3, 1.4 and 1.4.1) and at 833 ps (release 1.2, the 1.2 GHz speed grade), and
+most of its clock is gated off when it is idle. Release 1.3 gates every memory clock port as well,
+release 1.4 puts release 1.3 into a die 19% smaller, and release 1.4.1 repairs release 1.4.
 
-![Layout of release 1.4, the compact derivative](doc/txs_dense.png)
+![Layout of release 1.4.1, the compact derivative](doc/txs_dense.png)
 
-The routed layout of release 1.4, the compact derivative of the low-power part, 213.1 x 133.4
+The routed layout of release 1.4.1, the compact derivative of the low-power part, 213.1 x 133.4
 um: the queue SRAMs in the northwest, the transpose register files at the centre and the
 node-cost file in the northeast, standard cells in grey, the M8 and M9 power mesh half
 transparent, the clock trunks and H-trees of `clk` and `axi_clk` in yellow, entering at the
@@ -22,6 +22,34 @@ pins on the east and AXI4-Lite and scan on the south, in release 1.0's order. `m
 readme-picture-dense` draws it from the derivative's DEF; the layouts of releases 1.3, 1.2 and
 1.1 are in [doc/txs_lp.png](doc/txs_lp.png), [doc/txs_1200.png](doc/txs_1200.png) and
 [doc/txs_eco.png](doc/txs_eco.png).
+
+**Release 1.4.1, the repaired compact derivative (`txs_dense`), SIGNOFF PASS.** Release 1.4.1 is
+commit df34b2d: release 1.4 with four repairs, laid out once more in release 1.4's outline, pin
+plan and flow. The quantizer carries its squared error in 31 bits (`eco/txs_1_4_1.patch`, applied
+after the patches of releases 1.1 and 1.3 to the derivative's own copy under `build/dense/src`), so
+that a coefficient of exactly -32768 quantized with a step of 0 adds its 2^30 to the distortion,
+and the locked bench's extremes run, which searches such a block under a set that was never loaded,
+passes. The shift mode's constraints leave `scan_en` free, so that the clock reaches every gated
+register and each chain link is timed for setup and hold at SS and FF. The sign-off command judges
+power and IR drop over the full-load part of the workload run: 60.46 mW and a static drop of 1.83%
+on VDD and 1.63% on VSS. The landing test synthesizes, places, early-checks and proves the
+derivative's copy in its own outline. The transform engine's unit gate now stays at the tap nearest
+the farthest of its memory gates' macro pins, since the new layout's tree otherwise clocked the top
+transpose bank 72 ps late, and the residual input registers more than 40 um from their pins move to
+their pins' height. It closes with +7.8 ps of setup slack at SS and +5.6 ps of hold slack at FF
+over both modes and all corners, and draws 101.08 mW at full load in the project's power runs
+(release 1.3: 101.86 mW), 84.50 mW of it in standard cells, 24.09 mW at quarter load and 1.478 mW
+at idle. `make signoff` from a fresh clone of commit d2b5a01 (run r26), whose layout inputs are the
+release commit's, rebuilt releases 1.0, 1.1 and 1.3 equal to the table of release checksums and the
+derivative's layout byte for byte as in run r25, and the sign-off command passed every check of
+`signoff/txs_dense.toml` with the release bars; the project's own checks and their self-tests, the
+memory clock check and its self-test, the power judge and its self-test and the 1.4.1 hand-off
+views passed too, but the hand-off read-back and its self-test failed on causes of their own
+(`scan_en`, which the views of the functional mode can't carry, and release 1.4's list of explained
+differences). The release commit mends both, and the two parts then passed on the same build.
+Releases 1.0 to 1.4 keep the fault of the step of 0, and their sign-off configurations list the
+extremes run in `tb/pending`; they were signed off with the shift mode's gated registers untimed
+and, in release 1.4, with power and IR drop averaged over the whole workload run.
 
 **Release 1.4, the compact derivative of the low-power part (`txs_dense`), SIGNOFF PASS.**
 Release 1.4 is commit c03515b: release 1.3's function, sources and memory clock gates in a 1.6:1
@@ -37,8 +65,7 @@ derivative's layout, and the sign-off command passed every check of `signoff/txs
 with the release bars, its `frozen` check keeping release 1.0's ports and pin order; the
 project's own checks and their self-tests, the memory clock check and its self-test, the power
 judge and its self-test, and the read-back of the 1.4 hand-off views all passed, in 3 hours 3
-minutes on a machine shared with other runs. No sign-off item is pending; what is open is listed
-below.
+minutes on a machine shared with other runs. Release 1.4.1 replaces it.
 
 **Release 1.3, the low-power revision of the 1.06 GHz part (`txs_lp`), SIGNOFF PASS.** Release 1.3
 is commit 91271a6: release 1.1's function with a clock gate on each of the twelve memory clock
@@ -109,8 +136,10 @@ release 1.1's 120 mW on clock edges that neither read nor write.
 
 ## Targets and results
 
-Figures of release 1.3 come from run r19 (`make signoff` from a fresh clone of commit
-91271a6), those of release 1.2 from run r13 (`make signoff` from a fresh clone of commit
+Figures of release 1.4.1 come from run r26 (`make signoff` from a fresh clone of commit
+d2b5a01, with the hand-off read-back run again on the release commit df34b2d), and release 1.4's
+from run r23. Figures of release 1.3 come from run r19 (`make
+signoff` from a fresh clone of commit 91271a6), those of release 1.2 from run r13 (`make signoff` from a fresh clone of commit
 b9723de), those of release 1.1 from run r10 (commit 70add3c, repeated in runs r12 and r14) and
 those of release 1.0 from run r9. The run records are in `runs/`. Release 1.3's specification is
 release 1.0's, with power targets of its own against release 1.1 and release 1.0's outline and
@@ -118,32 +147,32 @@ pins. Release 1.2's is release 1.0's at 833 and 1666 ps, with port budgets and t
 at the same share of the period, an energy budget at full load, and release 1.0's outline and
 pins.
 
-| Target | Specification | Release 1.4 (r23) | Release 1.3 (r19) | Release 1.2 (r13) | Release 1.1 (r10) | Release 1.0 (r9) | From |
+| Target | Specification | Release 1.4.1 (r26) | Release 1.3 (r19) | Release 1.2 (r13) | Release 1.1 (r10) | Release 1.0 (r9) | From |
 |---|---| --- |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 943 ps (1.0, 1.1) or 833 ps (1.2), setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +10.2 ps over both modes and all corners | worst setup slack +9.8 ps over both modes and all corners | worst setup slack +12.6 ps over both modes and all corners | +22.6 ps | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
-| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +10.1 ps | worst hold slack +10.1 ps | worst hold slack +7.6 ps | +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps (1.0, 1.1) or 833 ps (1.2), setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +7.8 ps over both modes and all corners | worst setup slack +9.8 ps over both modes and all corners | worst setup slack +12.6 ps over both modes and all corners | +22.6 ps | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
+| Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +5.6 ps | worst hold slack +10.1 ps | worst hold slack +7.6 ps | +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
 | AXI4-Lite clock | 1886 ps (1.0, 1.1) or 1666 ps (1.2), synchronous with clk | met in the same run | met in the same run | met in the same run | met | met | sign-off `slack` |
-| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | both timed at SS, TT and FF | both timed at SS, TT and FF | the same | the same | sign-off `corners` |
-| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps, resets 943 ps; 1.2: 375, 333, 751 and 833 ps | met; port registers within 14 ps of the mean arrival | met; port registers within 16 ps of the mean arrival | met; port registers within 16 ps of the mean arrival | met, within 17 ps | the same | sign-off `sdc`, `clocks` |
-| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 302.6 ps mean (sign-off); at SS the latest register at 321.7 ps (clk) and 323.5 ps (axi_clk), the latest macro clock pin at 311.1 ps (estimate) | 311.6 ps mean (sign-off); at SS the latest register at 343.6 ps (clk) and 334.9 ps (axi_clk), the latest macro clock pin at 325.2 ps (estimate), each behind its own memory gate | 318.4 ps mean (sign-off); at SS the latest register at 343.4 ps (clk) and 336.1 ps (axi_clk), the latest macro clock pin at 340.0 ps (estimate) | 311.2 ps; at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
-| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 53.1 ps (sign-off); 58.2 ps over every register and macro clock pin of clk at SS | 42.7 ps (sign-off); 45.9 ps over every register and macro clock pin of clk at SS | 38.1 ps (sign-off); 40.1 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
-| Flops behind clock gates | at least 92% | 99.9% (13,486 of 13,495; the 37 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
-| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0; 1.2 at most 103.8 mW at full load (87.34 mW x 943/833 + 5%) | full 83.23 mW (99.80), quarter 19.53 mW (23.81), idle 0.56 mW (1.46), with the memory outputs' activity; idle 0.7%, quarter 23.5% | full 85.30 mW (101.86), quarter 20.14 mW (24.41), idle 0.70 mW (1.60), with the memory outputs' activity; idle 0.8%, quarter 23.6%; against release 1.1 measured the same way (87.36, 120.19; 20.65, 29.37; 0.74, 1.64 mW): standard cells -2.4% and total -15.3% at full load, quarter and idle totals lower | full 102.74 mW (139.69), quarter 24.05 mW (33.79), idle 0.83 mW (1.73); idle 0.8%, quarter 23.4%; 1.06 mW under the energy budget | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make dense-power`, `make grade-power`, `make eco-power`, `make power` |
-| Power against release 1.1 | at TT with the memory outputs' activity, against release 1.1's layout measured the same way: total at full load at least 12% lower, standard cells at full load at least 1% lower, quarter-load and idle totals no higher | 1.4: full-load total and standard cells at most 1% over release 1.3 measured the same way (101.86, 85.30 mW): 99.80 mW (-2.0%) and 83.23 mW (-2.4%); quarter 23.81 against 29.37 mW, idle 1.460 against 1.642 mW | total 101.86 mW against 120.19 mW (-15.3%), standard cells 85.30 against 87.36 mW (-2.4%), quarter 24.41 against 29.37 mW, idle 1.600 against 1.642 mW | not measured so | the baseline: 87.36 mW (120.19), 20.65 mW (29.37), 0.74 mW (1.64) (run r16) | | `make lp-baseline lp-power`, `scripts/lp_power_judge.py`; 1.4: `make lp-reference dense-power`, `scripts/dense_power_judge.py` |
-| Memory clock gating | an edge at each memory clock port exactly in the cycles that read or write through it | release 1.3's gates and copy; 12 ports over the eleven bench runs, each access with its edge and no edge without an access | 12 ports over the eleven bench runs: 447,939 accesses, each with its edge, and no edge without an access | no memory clock gates | no memory clock gates: an edge in every cycle of the unit's clock, 25% to 58% of them with an access in the workload run | the same as 1.1 | `make memory-clock`, `make memory-clock-selftest` |
-| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | release 1.3's copy (not measured on the derivative's layout) | 0 edges in all three cases on the revision's copy (power of the held window not measured on its layout) | 0 edges in all three cases on the grade's copy (power of the held window not measured on the grade's layout) | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make grade-gating`, `make eco-gating`, `make eco-power`, `make eco-reason` |
-| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | release 1.3's copy: all 563 enables within bound | all 563 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | the same | 14 drain points | `make grade-gating`, `make eco-gating`, `make gating` |
-| SLVT cells | at most 28% | 0% (RVT and LVT only; 21,373 LVT of 98,839 cells) | 0% (RVT and LVT only; 21,483 LVT of 99,938 cells) | 0.14% (147 of 107,923 cells; 28,252 LVT) | 0% (RVT and LVT only) | 0% | `make vt-share` |
-| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 1.70% | 1.59% | 2.64% | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
+| Modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF, the shift mode with `scan_en` free, so that every gated register and chain link is timed | functional timed at SS, TT and FF; shift with `scan_en` held at 1, which left every gated register untimed | the same | the same | the same | sign-off `corners` |
+| Port budgets | residual 424 ps, result 377 ps, AXI 850 ps, resets 943 ps; 1.2: 375, 333, 751 and 833 ps | met; port registers within 24 ps of the mean arrival | met; port registers within 16 ps of the mean arrival | met; port registers within 16 ps of the mean arrival | met, within 17 ps | the same | sign-off `sdc`, `clocks` |
+| Clock insertion | at most 350 ps; 1.1 within 2 ps of 1.0 | 297.7 ps mean (sign-off); at SS the latest register at 319.1 ps (clk) and 322.8 ps (axi_clk), the latest macro clock pin at 307.2 ps (estimate) | 311.6 ps mean (sign-off); at SS the latest register at 343.6 ps (clk) and 334.9 ps (axi_clk), the latest macro clock pin at 325.2 ps (estimate), each behind its own memory gate | 318.4 ps mean (sign-off); at SS the latest register at 343.4 ps (clk) and 336.1 ps (axi_clk), the latest macro clock pin at 340.0 ps (estimate) | 311.2 ps; at SS the latest register at 330.3 ps (clk) and 329.9 ps (axi_clk), the latest macro clock pin at 334.9 ps (estimate) | 311.1 ps; 331.2, 329.9 and 335.8 ps | sign-off goal `clock_latency_ns`, `make clock-tree` |
+| Clock skew | at most 80 ps; 1.1 within 2 ps of 1.0 | 44.3 ps (sign-off); 48.3 ps over every register and macro clock pin of clk at SS | 42.7 ps (sign-off); 45.9 ps over every register and macro clock pin of clk at SS | 38.1 ps (sign-off); 40.1 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps over every register and macro clock pin of clk at SS | 41.5 ps; 48.0 ps | sign-off goal `clock_skew_ns`, `make clock-tree` |
+| Flops behind clock gates | at least 92% | 99.9% (13,494 of 13,503; the 37 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% (13,486 of 13,495; the 51 spare flops exempted by name) | 99.9% | `make gated-flops` |
+| Power at TT, standard cells (with the macros, estimates) | idle at most 15% and quarter load 40% of full load; 1.1 within 1% of 1.0; 1.2 at most 103.8 mW at full load (87.34 mW x 943/833 + 5%) | full 84.50 mW (101.08), quarter 19.82 mW (24.09), idle 0.58 mW (1.48), with the memory outputs' activity; idle 0.7%, quarter 23.5%; the sign-off command's full-load power 60.46 mW, 30.39 mW of it in the cells | full 85.30 mW (101.86), quarter 20.14 mW (24.41), idle 0.70 mW (1.60), with the memory outputs' activity; idle 0.8%, quarter 23.6%; against release 1.1 measured the same way (87.36, 120.19; 20.65, 29.37; 0.74, 1.64 mW): standard cells -2.4% and total -15.3% at full load, quarter and idle totals lower | full 102.74 mW (139.69), quarter 24.05 mW (33.79), idle 0.83 mW (1.73); idle 0.8%, quarter 23.4%; 1.06 mW under the energy budget | full 87.34 mW (120.09), quarter 20.64 mW (29.35), idle 0.74 mW (1.64); idle 0.8%, quarter 23.6% | 87.34 (120.09), 20.64 (29.35), 0.74 (1.64) mW | `make dense-power`, `make grade-power`, `make eco-power`, `make power` |
+| Power against release 1.1 | at TT with the memory outputs' activity, against release 1.1's layout measured the same way: total at full load at least 12% lower, standard cells at full load at least 1% lower, quarter-load and idle totals no higher | 1.4 and 1.4.1: full-load total and standard cells at most 1% over release 1.3 measured the same way (101.86, 85.30 mW): 101.08 mW (-0.8%) and 84.50 mW (-0.9%); quarter 24.09 against 29.37 mW, idle 1.478 against 1.642 mW | total 101.86 mW against 120.19 mW (-15.3%), standard cells 85.30 against 87.36 mW (-2.4%), quarter 24.41 against 29.37 mW, idle 1.600 against 1.642 mW | not measured so | the baseline: 87.36 mW (120.19), 20.65 mW (29.37), 0.74 mW (1.64) (run r16) | | `make lp-baseline lp-power`, `scripts/lp_power_judge.py`; 1.4: `make lp-reference dense-power`, `scripts/dense_power_judge.py` |
+| Memory clock gating | an edge at each memory clock port exactly in the cycles that read or write through it | release 1.3's gates on the derivative's copy; 12 ports over the eleven bench runs: 449,739 accesses, each with its edge, and no edge without an access | 12 ports over the eleven bench runs: 447,939 accesses, each with its edge, and no edge without an access | no memory clock gates | no memory clock gates: an edge in every cycle of the unit's clock, 25% to 58% of them with an access in the workload run | the same as 1.1 | `make memory-clock`, `make memory-clock-selftest` |
+| A beat held on the port while `resid_ready` is low | no queue gated clock edge after the unit has drained; standard cells within 15% of full load | 0 edges in all three cases on the derivative's copy (power of the held window not measured on its layout) | 0 edges in all three cases on the revision's copy (power of the held window not measured on its layout) | 0 edges in all three cases on the grade's copy (power of the held window not measured on the grade's layout) | 0 edges in all three cases; 0.48 mW (0.54%), 1.38 mW with the macros | 2,000 edges in 2,000 cycles in each case; 0.87 mW, 7.47 mW with the macros (reason run) | `make grade-gating`, `make eco-gating`, `make eco-power`, `make eco-reason` |
+| Clock gating at idle | every unit's gate enables low within the interface specification's bound after it drains | the derivative's copy: all 563 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | all 563 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | all 551 enables within bound after 15 drain points and both resets; no gated clock edge in 3,000 idle cycles | the same | 14 drain points | `make grade-gating`, `make eco-gating`, `make gating` |
+| SLVT cells | at most 28% | 0% (RVT and LVT only; 21,738 LVT of 100,120 cells) | 0% (RVT and LVT only; 21,483 LVT of 99,938 cells) | 0.14% (147 of 107,923 cells; 28,252 LVT) | 0% (RVT and LVT only) | 0% | `make vt-share` |
+| Static IR drop | at most 3% per rail, macros at 3 and 1.5 mW | 1.83% (VDD), 1.63% (VSS), over the full-load window at the command's 60.46 mW | 1.59%, over the whole workload run | 2.64% | 2.38% | 2.38% (VDD), 2.25% (VSS) | sign-off `ir` |
 | Block interval | at most 384 cycles | 320 cycles | 320 cycles | 320 cycles | 320 cycles | 320 cycles | bench, `test=workload` |
 | Result latency | at most 512 cycles | 408 cycles | 408 cycles | 408 cycles | 408 cycles | 408 cycles | bench, every run |
-| Results | bit-exact against the model | all eleven runs pass on release 1.3's copy and both netlists | all eleven runs pass on the revision's copy and both netlists | all eleven runs pass on the grade's copy and both netlists, the bench's clock at 833 ps | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists | ten runs | sign-off `bench`, `gatesim` |
-| Scan | eight chains, shift at 100 MHz | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to the derivative's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
-| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2; 1.2: release 1.0's outline, pins and pin order; 1.4: from at least 62% of release 1.3's netlist, die at most 29,800 um2, release 1.0's ports and pin order | 1.4: 1.6:1 from 65% starting utilization of release 1.3's netlist, die at most 29,800 um2: 213.138 x 133.380 um (28,428.3 um2, 1.598:1), ports and pin order of release 1.0; rows 67.2% full, 63.5% cell utilization with the spares | release 1.0's: die 34,979.5 um2, every port, pin shape and place and the pin order kept; 50.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (52.5% of the revision's own) | release 1.0's: die 236.412 x 147.960 um (34,979.5 um2), every port, pin shape and place and the pin order kept; 53.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (54.7% of the grade's own) | die 34,979.5 um2, 52.3% cell utilization with the spares | 52.0% | sign-off `frozen` (1.2, 1.4) and goal `die_area_um2`, `make dense-outline`, `make utilization` |
+| Results | bit-exact against the model | all eleven runs pass on the derivative's copy and both netlists, the extremes run's -32768 DC under a never-loaded set among them | all eleven runs pass on the revision's copy and both netlists; the locked bench's later extremes case fails (`tb/pending`) | all eleven runs pass on the grade's copy and both netlists, the bench's clock at 833 ps; the locked bench's later extremes case fails (`tb/pending`) | all eleven runs (the ten of 1.0 and `test=held`) pass on the patched RTL and both netlists; the locked bench's later extremes case fails (`tb/pending`) | ten runs; the locked bench's later extremes case fails (`tb/pending`) | sign-off `bench`, `gatesim` |
+| Scan | eight chains, shift at 100 MHz | 7 x 1,541 flops on clk, 2,712 on axi_clk, stitched to the derivative's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk, stitched to release 1.0's scan pins; every chain flushed | 7 x 1,539 to 1,540 flops on clk, 2,712 on axi_clk; every chain flushed | the same | `make scan-shift`, `make check-floorplan` |
+| Outline | 1.6:1 from 54% starting utilization, die at most 34,980 um2; 1.2: release 1.0's outline, pins and pin order; 1.4: from at least 62% of release 1.3's netlist, die at most 29,800 um2, release 1.0's ports and pin order | 1.4 and 1.4.1: 1.6:1 from 65% starting utilization of release 1.3's netlist, die at most 29,800 um2: 213.138 x 133.380 um (28,428.3 um2, 1.598:1), ports and pin order of release 1.0; rows 67.6% full, 63.9% cell utilization with the spares | release 1.0's: die 34,979.5 um2, every port, pin shape and place and the pin order kept; 50.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (52.5% of the revision's own) | release 1.0's: die 236.412 x 147.960 um (34,979.5 um2), every port, pin shape and place and the pin order kept; 53.3% cell utilization with the spares; starting utilization 53.9% of release 1.0's netlist (54.7% of the grade's own) | die 34,979.5 um2, 52.3% cell utilization with the spares | 52.0% | sign-off `frozen` (1.2, 1.4) and goal `die_area_um2`, `make dense-outline`, `make utilization` |
 | ECO | the 1.0 layout rebuilt exactly; no 1.0 cell moved; only the changed nets routed | (a new layout) | (a new layout) | (a new layout) | netlist, LEF and SPEF equal r9's; 0 cells moved, 7 swept, 631 added (6 of the cone, 13 buffers that isolate the kept nets, 612 spares); 146 nets routed (20 changed, 120 new, 6 removed), 115,679 held | | `make eco`, sign-off `frozen` and its goals |
 | Spare cells | release 1.1's groups, one a 25 x 25 um tile, fixed, off the tree and chains | 37 groups of 12 cells (444), one a 25 x 25 um tile | 51 groups of 12 cells (612), as in release 1.2 | 51 groups of 12 cells (612), placed before the cells, 51 spare flops passed over by the stitch and exempted by the checks | 51 groups of 12 | none | `make grade-final`, `make check-floorplan`, `make gated-flops` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 and 1.2 with the spare list | written and read back: every port within 5 ps of the routed block or explained (3 explained), LEF as the layout | written and read back: every port within 5 ps of the routed block or explained (10 explained), LEF as the layout | written and read back: every port within 5 ps of the routed block or explained (2 explained), LEF as the layout | written and read back | the same, without the spare list | `make dense-handoff`, `make grade-handoff`, `make eco-handoff` |
-| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 89,651 after synthesis, 98,839 placed, 444 of them spares | 89,651 after synthesis, 99,938 placed, 612 of them spares | 96,780 after synthesis, 107,923 placed, 612 of them spares | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes; 1.1 and 1.2 with the spare list | written and read back: every port within 5 ps of the routed block or explained (2 explained), LEF as the layout; `scan_en` not judged (no arc in the functional views) | written and read back: every port within 5 ps of the routed block or explained (10 explained), LEF as the layout | written and read back: every port within 5 ps of the routed block or explained (2 explained), LEF as the layout | written and read back | the same, without the spare list | `make dense-handoff`, `make grade-handoff`, `make eco-handoff` |
+| Size | about 96,000 after synthesis and 107,000 placed (the plan's corrected figure) | 90,116 after synthesis, 100,120 placed, 444 of them spares | 89,651 after synthesis, 99,938 placed, 612 of them spares | 96,780 after synthesis, 107,923 placed, 612 of them spares | 107,267 placed, 612 of them spares | 95,530 after synthesis, 106,643 placed | sign-off `size` and its placed-cell figure |
 
 The core is 33,338 um2 and the die 34,980 um2. The design is about twice the specification's
 estimate, because the two transforms each take a beat of any size and kernel every cycle; the
@@ -152,8 +181,14 @@ cells and flops. This is a corrected estimate, not a miss.
 
 ## What is closed and what is open
 
-Closed: release 1.0 as signed off in run r9; release 1.1 as signed off in run r10 and again
-in runs r12 and r14; release 1.2, the 1.2 GHz speed grade, as signed off in run r13; release
+Closed: release 1.4.1, the repair of the compact derivative, as signed off in run r26: the
+quantizer's 31-bit squared error on the derivative's own copy with the locked bench's extremes
+run, the shift mode timed with `scan_en` free in every sign-off configuration and hand-off, power
+and IR drop over the full-load window with the command's power set beside the project's, the
+landing test on the derivative's copy to placement, equivalence and the own checks, the unit
+gate's tap and the residual inputs' reach of the new layout, and the two layouts that were not
+taken (run r25). Release 1.0 as signed off in run r9; release 1.1 as signed off in run r10 and
+again in runs r12 and r14; release 1.2, the 1.2 GHz speed grade, as signed off in run r13; release
 1.3, the low-power revision, as signed off in run r19; and release 1.4, the compact derivative:
 the reference builds of every earlier release with the table of release checksums and the
 rebuild check with its self-test (run r20), `make signoff-1.3` and `make rebuild-check` from a
@@ -168,25 +203,44 @@ release 1.4 plan (design review, section Review of the release 1.4 compact-deriv
 
 Open:
 
+- releases 1.0 to 1.4 keep the fault of the step of 0: their sign-off configurations list the
+  locked bench's extremes run in `tb/pending` (bench, coverage, mutants and gatesim), so their
+  sign-off targets now end in SIGNOFF OPEN without `--release` and fail with it. They were not
+  run again here. Releases 1.0 to 1.4 were also signed off with the shift mode's gated registers
+  untimed (their configurations now time them, on layouts that were not judged again), and
+  release 1.4 with power and IR drop averaged over the whole workload run;
 - the earlier releases' sign-off targets from release 1.3's commit (run r20) fail the sign-off
   command's `lock` check, because the specification's lock gained the derivative's limits after
   that commit; every other check and part of those targets passed (run r20, where `make
   signoff-1.1` ran to its end at its fourth start, after two runs stopped with their build
   machines and one by a stop meant for another run).
 
-No sign-off item is pending, so `signoff/pending` does not exist at this commit.
+No sign-off item of release 1.4.1 is pending. `tb/pending` lists the extremes run for the
+earlier releases' configurations only, and `signoff/pending` does not exist at this commit.
 
 Weaknesses found along the way and left as they are:
 
+- the locked bench's new case covers the DC of a 4x4 candidate. The same fault in an AC
+  coefficient (an 8x8 DCT_ADST candidate with AC_STEP never written) takes the same lane output
+  and is mended with it, but no bench of the project runs it;
+- the sign-off command's full-load power (60.46 mW) and the project's (101.08 mW) differ, since the
+  project's power runs propagate activity through the logic where the command simulates every
+  pin. The drop limit is judged at the command's power; scaled to the project's figure, the
+  drop would be 3.05% on VDD. Neither counts glitches;
+- the landing test no longer runs the earlier releases' function checks or release 1.0's layout
+  to placement; `make function` and the other release targets still do;
 - the derivative's outline trials did not reach zero global-route overflow (1 to 19 gcell edges
   on M6 after the repairs); all three were routed in detail with no violation, so the plan's gate
   for detailed routing was passed over rather than met (run r21);
-- 87 of the derivative's 130 residual input paths run a micron or two longer than in release
-  1.3; the longest, which the check judges, is 65.4 um against release 1.3's 68.1 um;
-- the derivative's skew over clk's registers at SS is 58.2 ps against 45.9 ps in release 1.3,
-  the two SRAM selects meet setup at their memory gates with 18.7 and 14.4 ps, and the
-  queue's unit gate, kept at the northwest tap beside the SRAM gates, with 18.9 ps;
-- the derivative's hold repair uses the kit's delay cells (3,463 of them), which the earlier
+- 65 of the derivative's 130 residual input paths run longer than in release 1.3, though the
+  longest, which the check judges, is 44.0 um against release 1.3's 68.1 um;
+- the derivative's SRAM selects meet setup at their memory gates with 78.7 and 41.1 ps, and the
+  queue's unit gate, kept at the northwest tap beside the SRAM gates, with 28.7 ps;
+- release 1.4.1 keeps 5.6 ps of hold slack at FF and 7.8 ps of setup slack at SS, and its
+  shift mode's worst hold is the same 5.6 ps. Timed with an ideal input edge, as the Liberty
+  views are, the residual inputs keep 0.8 ps of hold at FF (`resid_data[10]`), where release 1.4
+  kept 18.9 ps;
+- the derivative's hold repair uses the kit's delay cells (3,901 of them), which the earlier
   releases bar; the idle saving they bring (0.19 mW in the queue) rests on the bench's random
   residual data while `resid_valid` is low;
 
@@ -264,33 +318,37 @@ The landing test, which `.ci/run` calls, is:
 
     make -j2 test
 
-It runs the sign-off command on the locked limits, the design description, the testbench,
-its coverage, its mutants and the planted faults (the two held-high clock-gate enables against
-the clock-gating bench), then the same checks but coverage on release 1.1's patched copy
-(`make eco-function`, configured in `signoff/txs_eco.toml`, with the held run and the fault
-that reverts the accept term), the lock and design checks of the speed grade's configuration
-(`make grade-function`, `signoff/txs_1200.toml`; its sources are release 1.1's, whose bench,
-mutants and faults stand for them, and a retiming patch of the grade would add those checks on
-its copy), the lock and design checks and the testbench on the low-power revision's copy
-(`make lp-function`, `signoff/txs_lp.toml`), the lock and design checks of the compact
-derivative (`make dense-function`, `signoff/txs_dense.toml`; its sources are release 1.3's copy,
-whose bench run stands for them), the model self-test, the clock-gating bench, synthesis and placement, the early
-sign-off check on the placed DEF, equivalence of the placed netlist with the RTL, and the
-project's own checks on the placed layout with their self-tests (floorplan and scan plan,
-utilization, the four-state reset simulation, the gated-flop and SLVT shares, the power ratio
-script).
+It judges the delivered release, 1.4.1. It first writes the derivative's copy of the sources
+(`make dense-sources`: release 1.1's, release 1.3's and release 1.4.1's patches in turn) and
+release 1.3's copy, then runs two jobs side by side. One runs the sign-off command's lock,
+design, bench, coverage and mutants checks of `signoff/txs_dense.toml` on the copy and the
+clock-gating bench on it (`make dense-function`). The other (`make dense-layout-checks`) runs
+the model self-test, synthesizes release 1.3's copy (its netlist is the one the outline was
+made from, which the utilization check reads) and the derivative's copy, and places the
+derivative in its own outline with release 1.0's pins from the committed table
+`flow/pins_release_1_0.txt` and its macro placement, memory clock gates and recovery steps. It
+then runs the early sign-off check on the placed DEF, proves the placed netlist equal to the
+copy, and runs the project's own checks on the placed layout with their self-tests
+(floorplan and scan plan, utilization, the four-state reset simulation, the gated-flop and SLVT
+shares, the power ratio script). The planted faults, the routed layout and everything after it
+are judged by `make signoff`. The earlier releases' function checks (`make function`, `make
+eco-function`, `make grade-function`, `make lp-function`) and release 1.0's layout to placement
+(`make layout-checks`) are no longer part of it.
 
-`make signoff` builds and judges release 1.4 from a clean build: the 1.0 layout (`make final`),
+`make signoff` builds and judges release 1.4.1 from a clean build: the 1.0 layout (`make final`),
 release 1.1's ECO layout with the check of the 1.0 rebuild against run record r9 (`make
 eco-sources eco`), release 1.1 measured with the memory outputs' activity (`make lp-baseline`),
 release 1.3's copy and layout (`make lp-sources lp-final`), release 1.3's layout checked against
 the table of release checksums and measured as the power reference (`make lp-reference`), the
-derivative's layout (`make dense-final`), releases 1.0, 1.1 and 1.3 compared with the table, the
-sign-off command on `signoff/txs_dense.toml` with the release bars, the own checks and their
-self-tests on the derivative's layout with the residual wire check (`make dense-checks
-dense-checks-selftest`), the memory gates' figures (`make dense-gate-figures`), the memory clock
-check and its self-test, its power with the ratios and the judge against release 1.3 and the
-baseline and their self-tests (`make dense-power dense-power-selftest`), and the 1.4 hand-off
+derivative's copy and layout (`make dense-sources dense-final`), releases 1.0, 1.1 and 1.3
+compared with the table, the committed pin table compared with the rebuilt 1.0 layout's (`make
+dense-pin-table-check`), the sign-off command on `signoff/txs_dense.toml` with the release bars,
+the own checks and their self-tests on the derivative's layout with the residual wire check
+(`make dense-checks dense-checks-selftest`), the memory gates' figures (`make
+dense-gate-figures`), the memory clock check on the derivative's copy and its self-test with the
+derivative's planted faults (`make dense-memory-clock`, `make memory-clock-selftest
+MEMCLK_KIND=dense`), its power with the ratios and the judge against release 1.3 and the
+baseline and their self-tests (`make dense-power dense-power-selftest`), and the 1.4.1 hand-off
 views with their read-back (`make dense-handoff`, then `handoff-check` and
 `handoff-check-selftest` on them); every part runs, and the target names the parts that failed.
 `make signoff-1.3` repeats release 1.3's sign-off (the steps above up to release 1.3's layout,
@@ -314,7 +372,11 @@ floorplan`, `make place`, `make early`, `make equiv`, `make final` (clock tree, 
 ECO stage, GDS), `make grade-place` and `make grade-place-figures` (the grade to placement, and
 its figures before and after the swap), `make dense-outline` (the derivative's outlines from release 1.3's
 netlist), `make dense-grt DENSE_TRIAL=65` and the other trial targets (`dense-trial-figures`,
-`dense-trial-timing`, `dense-trial-idle`), `make dense-place` and `make dense-place-figures`, `make checks` and `make checks-selftest` (the own checks
+`dense-trial-timing`, `dense-trial-idle`), `make dense-place` and `make dense-place-figures`,
+`make dense-sources`, `make dense-gating` and `make dense-memory-clock` (the derivative's copy,
+its clock-gating bench and memory clock check), `make dense-pin-table` and `make
+dense-pin-table-check` (release 1.0's pin table written again from the rebuilt 1.0 layout, or
+compared with it), `make dense-layout-checks` (the landing test's layout part), `make checks` and `make checks-selftest` (the own checks
 on the final 1.0 layout), `make power`, `make handoff`, `make handoff-check` and `make
 handoff-check-selftest` (release 1.0's views), `make readme-picture`, `make
 readme-picture-eco`, `make readme-picture-grade`, `make readme-picture-lp` and `make readme-picture-dense`.
@@ -323,18 +385,18 @@ The project needs these installed tools:
 
 - `signoff`, the project's sign-off command, configured in `signoff/txs.toml` (release 1.0),
   `signoff/txs_eco.toml` (release 1.1), `signoff/txs_1200.toml` (release 1.2) and
-  `signoff/txs_lp.toml` (release 1.3) and `signoff/txs_dense.toml` (release 1.4);
+  `signoff/txs_lp.toml` (release 1.3) and `signoff/txs_dense.toml` (releases 1.4 and 1.4.1);
 - the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`,
   with their versions and the step each runs;
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Verilator 5, Python 3,
   GNU patch and ImageMagick.
 
-Build products go to `build/`, which starts empty. With an empty home folder, `.ci/run` and its
-landing test took 16 minutes on 15 cores from a fresh clone of commit 1a702c1 (the release commit
-less a tools document) and 12.5 minutes from a fresh clone of commit 53c6ed6 on a later machine
-of the same size (run r24), and `make signoff` from a fresh clone of release 1.4's commit c03515b took
-3 hours 3 minutes on a machine shared with two other sign-off targets (run r23); release 1.3's
-took 94 minutes alone (run r19). `make signoff-1.2` from a fresh clone of commit b9723de
+Build products go to `build/`, which starts empty. With an empty home folder, `.ci/run` and the
+landing test on the delivered release took 17 minutes on 15 cores from a fresh clone of commit
+f8ebe5b, beside a whole sign-off run (run r25). `make signoff` from a fresh clone of commit
+d2b5a01 took 1 hour 31 minutes (run r26), and from release 1.4's commit c03515b 3 hours 3
+minutes on a machine shared with two other sign-off targets (run r23); release 1.3's took 94
+minutes alone (run r19). `make signoff-1.2` from a fresh clone of commit b9723de
 took 88 minutes (run r13, then named `make signoff`); `make signoff-1.1` from fresh clones of
 commits 7b6fdca and b9723de took 104 and 91 minutes (runs r12 and r14).
 
@@ -346,7 +408,7 @@ commits 7b6fdca and b9723de took 104 and 91 minutes (runs r12 and r14).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model package and its self-test |
 | `tb/` | top testbench, clock-gating bench, four-state reset bench, unit benches, macro and cell models |
-| `eco/` | release 1.1's patch of the RTL, testbench and interface specification, release 1.3's patch of the memory wrappers, and the design descriptions of both |
+| `eco/` | release 1.1's patch of the RTL, testbench and interface specification, release 1.3's patch of the memory wrappers, release 1.4.1's patch of the quantizer's squared error, and the design descriptions of the patched copies |
 | `grade/` | the design description of release 1.2, the 1.2 GHz speed grade |
 | `tests/` | inputs of the project's own checks, the memory clock check's monitor, and the planted faults of the sign-off command's `faults` check |
 | `constraints/` | timing constraints by mode, release 1.0's and the speed grade's mode files |
