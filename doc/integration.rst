@@ -489,7 +489,8 @@ releases 1.0 to 1.3 share. With a configuration set that was never loaded (steps
 coefficient of exactly -32768 lost its squared error of 2^30, so a search under such a set could
 pick a tree whose cost leaves it out. Release 1.4.1's quantizer carries the square in 31 bits,
 and the interface specification's rule (section Quantizer and distortion) now holds for every
-coefficient. Its pins, outline and views are those of release 1.4, from a new layout.
+coefficient. Its pins and outline are release 1.4's, and its views the same set, from a new
+layout.
 
 How it differs from release 1.3 at the chip:
 
