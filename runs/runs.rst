@@ -316,3 +316,14 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 100,120 placed
      - 14,565 placed
      - r26_dense_repair_release
+   * - r27
+     - df34b2d
+     - release 1.4.1 from a fresh clone of its commit: make signoff, every part passed, SIGNOFF PASS of txs_dense with the release bars
+     - +7.8 (sign-off)
+     - 0
+     - +5.6 ps (sign-off)
+     - not recorded
+     - 0
+     - 100,120 placed
+     - 14,565 placed
+     - r27_dense_repair_release_commit

@@ -46,7 +46,9 @@ derivative's layout byte for byte as in run r25, and the sign-off command passed
 memory clock check and its self-test, the power judge and its self-test and the 1.4.1 hand-off
 views passed too, but the hand-off read-back and its self-test failed on causes of their own
 (`scan_en`, which the views of the functional mode can't carry, and release 1.4's list of explained
-differences). The release commit mends both, and the two parts then passed on the same build.
+differences). The release commit mends both, and the two parts then passed on the same build. `make signoff` from a
+fresh clone of the release commit df34b2d (run r27) then passed every part, the hand-off
+read-back included, in 1 hour 30 minutes, with the derivative's DEF byte-identical to run r26's.
 Releases 1.0 to 1.4 keep the fault of the step of 0, and their sign-off configurations list the
 extremes run in `tb/pending`; they were signed off with the shift mode's gated registers untimed
 and, in release 1.4, with power and IR drop averaged over the whole workload run.
@@ -181,7 +183,7 @@ cells and flops. This is a corrected estimate, not a miss.
 
 ## What is closed and what is open
 
-Closed: release 1.4.1, the repair of the compact derivative, as signed off in run r26: the
+Closed: release 1.4.1, the repair of the compact derivative, as signed off in runs r26 and r27: the
 quantizer's 31-bit squared error on the derivative's own copy with the locked bench's extremes
 run, the shift mode timed with `scan_en` free in every sign-off configuration and hand-off, power
 and IR drop over the full-load window with the command's power set beside the project's, the
@@ -393,8 +395,10 @@ The project needs these installed tools:
 
 Build products go to `build/`, which starts empty. With an empty home folder, `.ci/run` and the
 landing test on the delivered release took 17 minutes on 15 cores from a fresh clone of commit
-f8ebe5b, beside a whole sign-off run (run r25). `make signoff` from a fresh clone of commit
-d2b5a01 took 1 hour 31 minutes (run r26), and from release 1.4's commit c03515b 3 hours 3
+f8ebe5b, beside a whole sign-off run (run r25), and 14.5 minutes from a fresh clone of commit
+17760ca beside release 1.4.1's run (run r27). `make signoff` from a fresh clone of release 1.4.1's
+commit df34b2d took 1 hour 30 minutes (run r27), from commit d2b5a01 1 hour 31 minutes (run
+r26), and from release 1.4's commit c03515b 3 hours 3
 minutes on a machine shared with two other sign-off targets (run r23); release 1.3's took 94
 minutes alone (run r19). `make signoff-1.2` from a fresh clone of commit b9723de
 took 88 minutes (run r13, then named `make signoff`); `make signoff-1.1` from fresh clones of
