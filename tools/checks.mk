@@ -150,7 +150,7 @@ vt-share-selftest:
 # against a reference layout. The self-test mirrors one residual pin onto the east edge in a copy of
 # the layout, which must fail against the layout itself. A configuration adds these to CHECKS.
 RESIDUAL_DEF ?= $(CHECKS_DEF)
-RESIDUAL_REFERENCE_DEF ?= build/lp/flow/txs_final.def
+RESIDUAL_REFERENCE_DEF ?= $(LP_REFERENCE_DIR)/flow/txs_final.def
 RESIDUAL_SELFTEST_PIN ?= resid_data[0]
 RESIDUAL_SELFTEST = $(CHECKS_BUILD)/residual_selftest
 RESIDUAL_RUN = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 1 flow/residual_wires.tcl

@@ -91,9 +91,10 @@ DENSE_PLACED_GROWTH = 0.078
 DENSE_DENSITY_HEADROOM = 0.10
 .PHONY: dense-outline dense-synth dense-activity dense-place dense-grt dense-final
 dense-outline:
-	test -f $(LP_FLOW)/synth/txs.v || { echo "dense-outline: no release 1.3 netlist, make lp-synth first"; exit 1; }
+	test -f $(LP_REFERENCE_DIR)/flow/synth/txs.v \
+	  || { echo "dense-outline: no release 1.3 netlist, make lp-sources lp-synth $(LP_REFERENCE_VARS) first"; exit 1; }
 	mkdir -p $(DENSE_DIR)
-	OUTLINE_NETLIST=$(LP_FLOW)/synth/txs.v TXS_OUTLINE_UTILIZATIONS="$(DENSE_OUTLINES)" \
+	OUTLINE_NETLIST=$(LP_REFERENCE_DIR)/flow/synth/txs.v TXS_OUTLINE_UTILIZATIONS="$(DENSE_OUTLINES)" \
 	  TXS_PLACED_GROWTH=$(DENSE_PLACED_GROWTH) TXS_DENSITY_HEADROOM=$(DENSE_DENSITY_HEADROOM) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads 2 flow/outline_dense.tcl > $(DENSE_DIR)/outline.log 2>&1 \
 	  || { tail -5 $(DENSE_DIR)/outline.log; exit 1; }
@@ -171,8 +172,8 @@ dense-gate-figures:
 # reads, with the derivative's own netlist beside it; the residual wires are judged against
 # release 1.3's routed layout.
 DENSE_CHECKS_VARS = $(DENSE_FLOW_VARS) CHECKS_BUILD=$(DENSE_DIR)/checks CHECKS_FLOW=$(DENSE_FLOW) CHECKS_RTL="$(DENSE_RTL)" \
-  CHECKS_CONFIG=$(DENSE_CONFIG) CLOCK_SDC=constraints/txs_func.sdc CHECKS_SYNTH_NETLIST=$(LP_FLOW)/synth/txs.v \
-  CHECKS_OWN_NETLIST=$(DENSE_FLOW)/synth/txs.v RESIDUAL_REFERENCE_DEF=$(LP_FLOW)/txs_final.def
+  CHECKS_CONFIG=$(DENSE_CONFIG) CLOCK_SDC=constraints/txs_func.sdc CHECKS_SYNTH_NETLIST=$(LP_REFERENCE_DIR)/flow/synth/txs.v \
+  CHECKS_OWN_NETLIST=$(DENSE_FLOW)/synth/txs.v RESIDUAL_REFERENCE_DEF=$(LP_REFERENCE_DIR)/flow/txs_final.def
 .PHONY: dense-checks dense-checks-selftest dense-power dense-power-selftest dense-handoff
 dense-checks:
 	failed=""; \

@@ -1,17 +1,19 @@
-# The 1.2 GHz speed grade (txs_1200): release 1.1's sources at 833 ps in a layout of its own, with
-# release 1.0's outline, pins and pin order; the project's Makefile includes this file.
+# The 1.2 GHz speed grade (txs_1200, release 1.2.1): release 1.1's sources with the step-of-0 repair
+# at 833 ps in a layout of its own, with release 1.0's outline, pins and pin order; the project's
+# Makefile includes this file.
 #   grade-sources   build/grade/src: rtl/, tb/, model/ and the interface specification with the
-#                   release 1.1 patch applied, then any patch of GRADE_PATCHES
+#                   release 1.1 patch applied, then each patch of GRADE_PATCHES (the step-of-0
+#                   repair eco/txs_1_4_1.patch; empty for release 1.2, as rebuild-check builds it)
 #   grade-pins      the signal pins of the rebuilt release 1.0 layout, as a table for the grade
 #   grade-activity  the three bench runs at 833 ps on the grade's RTL, as activity tables
 #   grade-place     gatesyn and the flow on laypnr to the placed grade, with its run record
 #                   figures (make grade-place-figures)
 #   grade-final     the routed grade, its DEF and picture
 
-GRADE_DIR = build/grade
+GRADE_DIR ?= build/grade
 GRADE_SRC = $(GRADE_DIR)/src
 GRADE_FLOW ?= $(GRADE_DIR)/flow
-GRADE_PATCHES ?=
+GRADE_PATCHES ?= eco/txs_1_4_1.patch
 GRADE_PERIOD_NS = 0.833
 # setup margin of synthesis beyond the layout's, as release 1.0's 60 ps unless set
 GRADE_SYNTH_MARGIN ?= 60
@@ -33,6 +35,11 @@ GRADE_SIZE_RECOVERY ?= 1
 GRADE_SIZE_RECOVERY_STEPS ?= 150 100 75 50
 GRADE_VT_RECOVERY_STEPS ?= 200 150 100 75 50 35 25
 GRADE_RECOVERY_MARGIN ?= 10
+# A macro's clock buffer is hung after the taps and gates are balanced, on the earliest net of its
+# unit gate's tree whose driver is within reach of the macro's clock pin (flow/cts_after.tcl).
+# Release 1.2.1's layout needs both; release 1.2 was built without them.
+GRADE_MACRO_REACH_FROM_DRIVER ?= 1
+GRADE_MACROS_AFTER_GATES ?= 1
 
 # The copy is written whole on every call and moved into place only when every patch applied
 # without fuzz.
@@ -68,7 +75,8 @@ GRADE_FLOW_ENV = TXS_PIN_TABLE=$(abspath $(GRADE_PIN_TABLE)) TXS_SLVT_ACTIVITY=$
   TXS_SLVT_SHARE_MAX=$(GRADE_SLVT_SHARE_MAX) TXS_SLVT_POWER_MAX=$(GRADE_SLVT_POWER_MAX) \
   TXS_SLVT_TARGET=$(GRADE_SLVT_TARGET) TXS_SLVT_ROUNDS=$(GRADE_SLVT_ROUNDS) \
   TXS_SIZE_RECOVERY=$(GRADE_SIZE_RECOVERY) TXS_SIZE_RECOVERY_STEPS="$(GRADE_SIZE_RECOVERY_STEPS)" \
-  TXS_VT_RECOVERY_STEPS="$(GRADE_VT_RECOVERY_STEPS)" TXS_RECOVERY_MARGIN=$(GRADE_RECOVERY_MARGIN)
+  TXS_VT_RECOVERY_STEPS="$(GRADE_VT_RECOVERY_STEPS)" TXS_RECOVERY_MARGIN=$(GRADE_RECOVERY_MARGIN) \
+  TXS_MACRO_REACH_FROM_DRIVER=$(GRADE_MACRO_REACH_FROM_DRIVER) TXS_MACROS_AFTER_GATES=$(GRADE_MACROS_AFTER_GATES)
 GRADE_POWER_VARS = POWER_BUILD=$(GRADE_POWER) POWER_FLOW=$(GRADE_FLOW) POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) \
   POWER_DEF=$(GRADE_FLOW)/txs_final.def POWER_SPEF=$(GRADE_ORFS_RESULTS)/6_final.spef \
   POWER_SDC=constraints/txs_1200_func.sdc
@@ -145,7 +153,7 @@ grade-power-selftest:
 	python3 scripts/power_budget.py --selftest --full $(GRADE_POWER)/full.power --max-mw $(GRADE_POWER_BUDGET_MW)
 
 # the hand-off views of the grade and their read-back
-GRADE_HANDOFF_VARS = HANDOFF_RELEASE=1.2 HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_LOGS=$(GRADE_DIR)/handoff_logs \
+GRADE_HANDOFF_VARS = HANDOFF_RELEASE=1.2.1 HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_LOGS=$(GRADE_DIR)/handoff_logs \
   HANDOFF_CHECK=$(GRADE_DIR)/handoff_check HANDOFF_ODB=$(GRADE_ORFS_RESULTS)/6_final.odb \
   HANDOFF_SPEF=$(GRADE_ORFS_RESULTS)/6_final.spef HANDOFF_GDS=$(GRADE_ORFS_RESULTS)/6_final.gds \
   HANDOFF_NETLIST=$(GRADE_ORFS_RESULTS)/6_final.v HANDOFF_SPARES=$(GRADE_DIR)/spare_cells.txt \

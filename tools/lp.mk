@@ -1,17 +1,26 @@
-# The low-power revision of the 1.06 GHz part (txs_lp): release 1.1's sources with the memory clock
-# gates, at 943 ps in a layout of its own with release 1.0's outline, pins and pin order; the
-# project's Makefile includes this file.
+# The low-power revision of the 1.06 GHz part (txs_lp, release 1.3.1): release 1.1's sources with
+# the memory clock gates and the step-of-0 repair, at 943 ps in a layout of its own with release
+# 1.0's outline, pins and pin order; the project's Makefile includes this file.
 #   lp-sources   build/lp/src: rtl/, tb/, model/ and the interface specification with the release
-#                1.1 patch and then eco/txs_1_3.patch applied
+#                1.1 patch, eco/txs_1_3.patch and the step-of-0 repair eco/txs_1_4_1.patch applied
+#                (release 1.3.1); with LP_REFERENCE_VARS the same targets build release 1.3 under
+#                build/release_1_3, which release 1.4.1 is judged against
 #   lp-gating    the clock-gating bench on the revision's copy
 #   lp-bench     every run of the locked top bench on the revision's copy
 
-LP_DIR = build/lp
+LP_DIR ?= build/lp
 LP_SRC = $(LP_DIR)/src
 LP_PATCH = eco/txs_1_3.patch
+LP_REPAIR_PATCH ?= eco/txs_1_4_1.patch
+# Release 1.3 without the repair, built in a folder of its own: release 1.4.1's outline, residual
+# wires and power are judged against it, and the table of release checksums holds its files under
+# the same paths relative to LP_REFERENCE_BUILD as release 1.3.1's relative to build/.
+LP_REFERENCE_BUILD = build/release_1_3
+LP_REFERENCE_DIR = $(LP_REFERENCE_BUILD)/lp
+LP_REFERENCE_VARS = LP_DIR=$(LP_REFERENCE_DIR) LP_REPAIR_PATCH= LP_UNIT_GATE_AT_MEMORIES=0
 LP_RTL = $(LP_SRC)/rtl/txs_pkg.sv $(filter-out $(LP_SRC)/rtl/txs_pkg.sv,$(wildcard $(LP_SRC)/rtl/*.sv))
 
-# The copy is written whole on every call and moved into place only when both patches applied
+# The copy is written whole on every call and moved into place only when every patch applied
 # without fuzz.
 .PHONY: lp-sources lp-gating lp-bench
 lp-sources:
@@ -19,7 +28,7 @@ lp-sources:
 	mkdir -p $(LP_SRC).part/doc
 	cp -r rtl tb model $(LP_SRC).part/
 	cp doc/interface.rst $(LP_SRC).part/doc/
-	for patch in $(ECO_PATCH) $(LP_PATCH); do \
+	for patch in $(ECO_PATCH) $(LP_PATCH) $(LP_REPAIR_PATCH); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SRC).part < $$patch > $(LP_DIR)/patch.log 2>&1 \
 	    || { cat $(LP_DIR)/patch.log; echo "lp-sources: $$patch does not apply"; exit 1; }; \
 	  ! grep -E "fuzz" $(LP_DIR)/patch.log \
@@ -45,6 +54,10 @@ LP_SYNTH_MARGIN ?= 0
 LP_SIZE_RECOVERY_STEPS ?= 150 100 75 50
 LP_VT_RECOVERY_STEPS ?= 200 150 100 75 50 35 25
 LP_RECOVERY_MARGIN ?= 10
+# A unit gate with memory clock gates below it stays at the tap nearest their macros' clock pins
+# (flow/clock_htree.tcl). Release 1.3.1's layout needs it: at the tap with the most of its loads,
+# the queue's unit gate clocked the first SRAM at 414.4 ps at SS. Release 1.3 was built without it.
+LP_UNIT_GATE_AT_MEMORIES ?= 1
 LP_PIN_TABLE = $(LP_DIR)/pins_1_0.txt
 LP_ORFS_RESULTS = $(abspath $(LP_FLOW))/orfs/results/asap7/txs/base
 
@@ -52,7 +65,8 @@ LP_FLOW_VARS = FLOW_BUILD=$(LP_FLOW) FLOW_CONFIG=flow/config_lp.mk SYNTH_SDC=con
   SYNTH_SETUP_MARGIN=$(LP_SYNTH_MARGIN) TXS_RTL="$(LP_RTL)" EARLY_CONFIG=signoff/txs_lp.toml
 LP_FLOW_ENV = TXS_PIN_TABLE=$(abspath $(LP_PIN_TABLE)) TXS_SLVT_ACTIVITY=$(abspath $(LP_POWER)/full.activity) \
   POWER_MEMORY_OUTPUTS=1 TXS_SIZE_RECOVERY_STEPS="$(LP_SIZE_RECOVERY_STEPS)" \
-  TXS_VT_RECOVERY_STEPS="$(LP_VT_RECOVERY_STEPS)" TXS_RECOVERY_MARGIN=$(LP_RECOVERY_MARGIN)
+  TXS_VT_RECOVERY_STEPS="$(LP_VT_RECOVERY_STEPS)" TXS_RECOVERY_MARGIN=$(LP_RECOVERY_MARGIN) \
+  TXS_UNIT_GATE_AT_MEMORIES=$(LP_UNIT_GATE_AT_MEMORIES)
 LP_POWER_VARS = POWER_BUILD=$(LP_POWER) POWER_FLOW=$(LP_FLOW) POWER_MEMORY_OUTPUTS=1 POWER_BREAKDOWN=1 \
   POWER_BREAKDOWN_RUNS="full idle" \
   POWER_DEF=$(LP_FLOW)/txs_final.def POWER_SPEF=$(LP_ORFS_RESULTS)/6_final.spef POWER_SDC=constraints/txs_func.sdc
@@ -139,7 +153,7 @@ lp-power-selftest:
 	$(MAKE) -j1 lp-power-judge-selftest LP_POWER=$(LP_POWER)
 
 # the hand-off views of the revision and their read-back
-LP_HANDOFF_VARS = HANDOFF_RELEASE=1.3 HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_LOGS=$(LP_DIR)/handoff_logs \
+LP_HANDOFF_VARS = HANDOFF_RELEASE=1.3.1 HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_LOGS=$(LP_DIR)/handoff_logs \
   HANDOFF_CHECK=$(LP_DIR)/handoff_check HANDOFF_ODB=$(LP_ORFS_RESULTS)/6_final.odb \
   HANDOFF_SPEF=$(LP_ORFS_RESULTS)/6_final.spef HANDOFF_GDS=$(LP_ORFS_RESULTS)/6_final.gds \
   HANDOFF_NETLIST=$(LP_ORFS_RESULTS)/6_final.v HANDOFF_SPARES=$(LP_DIR)/spare_cells.txt \
