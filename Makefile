@@ -10,7 +10,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # function checks then run beside its layout to placement.
 .PHONY: test function eco-function grade-function lp-function dense-function layout-checks dense-layout-checks
 test:
-	$(MAKE) -j1 dense-sources lp-sources
+	$(MAKE) -j1 dense-sources
+	$(MAKE) -j1 lp-sources $(LP_REFERENCE_VARS)
 	$(MAKE) -j2 dense-function dense-layout-checks
 
 # release 1.0's layout to global placement and what is judged on it; the flow itself runs one step
@@ -26,7 +27,7 @@ layout-checks: model-test
 # committed table. The utilization check reads release 1.3's synthesized netlist, from which the
 # outline was made, beside the derivative's own.
 dense-layout-checks: model-test
-	$(MAKE) -j1 lp-synth
+	$(MAKE) -j1 lp-synth $(LP_REFERENCE_VARS)
 	$(MAKE) -j1 dense-place
 	$(MAKE) -j1 early $(DENSE_FLOW_VARS)
 	$(MAKE) -j1 equiv $(DENSE_FLOW_VARS)
@@ -146,8 +147,9 @@ readme-picture-dense:
 # layout rebuilt and checked against run record r9 (its DEF is the derivative's frozen start, and
 # the committed pin table must be its pins), release 1.1's ECO layout rebuilt and measured as the
 # power baseline, releases 1.0, 1.1 and 1.3 as rebuilt compared with the table of release
-# checksums, release 1.3's layout rebuilt, checked against its entry in the table of release
-# checksums and measured as the power reference, the derivative's copy and layout, the sign-off
+# checksums, release 1.3's layout rebuilt without the repair in a folder of its own
+# (LP_REFERENCE_VARS), checked against its entry in the table of release checksums and measured
+# as the power reference, the derivative's copy and layout, the sign-off
 # command on signoff/txs_dense.toml with the release bars, the own checks and their self-tests on
 # the derivative's layout, the memory clock check over every bench run on the derivative's copy
 # and its self-test, the power against the ratios, release 1.3 and the baseline, and the 1.4.1
@@ -157,13 +159,14 @@ signoff:
 	$(MAKE) -j1 eco-sources
 	$(MAKE) -j1 eco
 	$(MAKE) -j1 lp-baseline
-	$(MAKE) -j1 lp-sources
-	$(MAKE) -j1 lp-final
-	$(MAKE) -j1 lp-reference
+	$(MAKE) -j1 lp-sources $(LP_REFERENCE_VARS)
+	$(MAKE) -j1 lp-final $(LP_REFERENCE_VARS)
+	$(MAKE) -j1 lp-reference $(LP_REFERENCE_VARS)
 	$(MAKE) -j1 dense-sources
 	$(MAKE) -j1 dense-final
 	failed=""; \
-	python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build build 1.0 1.1 1.3 || failed="$$failed rebuilt-releases"; \
+	python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build build 1.0 1.1 || failed="$$failed rebuilt-releases"; \
+	python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build $(LP_REFERENCE_BUILD) 1.3 || failed="$$failed rebuilt-release-1.3"; \
 	$(MAKE) -j1 dense-pin-table-check || failed="$$failed pin-table"; \
 	signoff run $(DENSE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/txs_dense -j $(SIGNOFF_THREADS) || failed="$$failed signoff"; \
 	$(MAKE) -j1 dense-checks || failed="$$failed checks"; \
@@ -179,15 +182,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed parts:$$failed"; exit 1; fi; \
 	echo "make signoff: releases 1.0, 1.1 and 1.3 rebuilt equal to the table, and release 1.4.1 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with releases 1.3 and 1.1, and the hand-off read-back"
 
-# Release 1.3 (make signoff-1.3), the low-power revision of the 1.06 GHz part, from a clean build: the 1.0 layout
-# rebuilt and checked against run record r9 (its DEF is the revision's frozen start and its pins
-# the revision's pins), release 1.1's ECO layout rebuilt and measured with the memory outputs'
-# activity as the baseline, the revision's copy and layout, the sign-off command on
-# signoff/txs_lp.toml with the release bars, the own checks and their self-tests on the
-# revision's layout, the memory clock check over every bench run and its self-test, the power
-# against the ratios and the baseline, and the 1.3 hand-off views read back. Every part runs, and
-# the target fails if any part failed.
-signoff-1.3:
+# Release 1.3.1 (make signoff-1.3.1), the repaired low-power revision of the 1.06 GHz part, from a
+# clean build: the 1.0 layout rebuilt and checked against run record r9 (its DEF is the revision's
+# frozen start and its pins the revision's pins), release 1.1's ECO layout rebuilt and measured
+# with the memory outputs' activity as the baseline, the revision's copy with the step-of-0 repair
+# and its layout, the sign-off command on signoff/txs_lp.toml with the release bars, the own checks
+# and their self-tests on the revision's layout, the memory clock check over every bench run and
+# its self-test, the power against the ratios and the baseline, and the 1.3.1 hand-off views read
+# back. Every part runs, and the target fails if any part failed.
+signoff-1.3.1:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-sources
 	$(MAKE) -j1 eco
@@ -206,16 +209,17 @@ signoff-1.3:
 	$(MAKE) -j1 lp-handoff || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check $(LP_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(LP_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.3: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff-1.3: release 1.3 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with release 1.1, and the hand-off read-back"
+	if [ -n "$$failed" ]; then echo "make signoff-1.3.1: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff-1.3.1: release 1.3.1 passed the sign-off command, the own checks and their self-tests, the memory clock check and its self-test, the power ratios and the comparison with release 1.1, and the hand-off read-back"
 
-# Release 1.2, the 1.2 GHz speed grade (make signoff-1.2), from a clean build: the 1.0 layout rebuilt and checked
-# against run record r9 (its DEF is the grade's frozen start and its pins the grade's pins), the
-# grade's copy and layout, the sign-off command on signoff/txs_1200.toml with the release bars, the
-# own checks and their self-tests on the grade's layout, its power against the ratios and the
-# energy budget, the routed SLVT swap's self-test and the 1.2 hand-off views read back. Every part
-# runs, and the target fails if any part failed.
-signoff-1.2:
+# Release 1.2.1, the repaired 1.2 GHz speed grade (make signoff-1.2.1), from a clean build: the 1.0
+# layout rebuilt and checked against run record r9 (its DEF is the grade's frozen start and its
+# pins the grade's pins), the grade's copy with the step-of-0 repair and its layout, the sign-off
+# command on signoff/txs_1200.toml with the release bars, the own checks and their self-tests on
+# the grade's layout, its power against the ratios and the energy budget, the routed SLVT swap's
+# self-test and the 1.2.1 hand-off views read back. Every part runs, and the target fails if any
+# part failed.
+signoff-1.2.1:
 	$(MAKE) -j1 final
 	$(MAKE) -j1 eco-base
 	$(MAKE) -j1 grade-sources
@@ -230,8 +234,8 @@ signoff-1.2:
 	$(MAKE) -j1 grade-handoff || failed="$$failed handoff"; \
 	$(MAKE) -j1 handoff-check $(GRADE_HANDOFF_VARS) || failed="$$failed handoff-check"; \
 	$(MAKE) -j1 handoff-check-selftest $(GRADE_HANDOFF_VARS) || failed="$$failed handoff-check-selftest"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.2: failed parts:$$failed"; exit 1; fi; \
-	echo "make signoff-1.2: release 1.2 passed the sign-off command, the own checks and their self-tests, the power ratios and budget, the swap's self-test and the hand-off read-back"
+	if [ -n "$$failed" ]; then echo "make signoff-1.2.1: failed parts:$$failed"; exit 1; fi; \
+	echo "make signoff-1.2.1: release 1.2.1 passed the sign-off command, the own checks and their self-tests, the power ratios and budget, the swap's self-test and the hand-off read-back"
 
 # Release 1.1 (make signoff-1.1) from a clean build: the 1.0 layout rebuilt and checked against run record r9, the
 # ECO stage on it, the sign-off command on the ECO configuration with the release bars, the
@@ -247,7 +251,7 @@ ECO_HANDOFF_VARS = HANDOFF_RELEASE=1.1 HANDOFF_ODB=$(ECO_LAYOUT)/txs_eco.odb HAN
   HANDOFF_GDS=$(ECO_LAYOUT)/txs_eco.gds HANDOFF_NETLIST=$(ECO_LAYOUT)/txs_eco.v \
   HANDOFF_SPARES=$(ECO_LAYOUT)/spare_cells.txt HANDOFF_FLOW_COMMIT=$(ECO_LAYOUT)/commit.txt \
   HANDOFF_DEF=$(ECO_LAYOUT)/txs_eco.def
-.PHONY: signoff signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
+.PHONY: signoff signoff-1.3.1 signoff-1.2.1 signoff-1.1 signoff-1.0 eco-checks eco-checks-selftest eco-power-selftest eco-handoff
 eco-checks:
 	$(MAKE) -j1 checks $(ECO_CHECKS_VARS)
 

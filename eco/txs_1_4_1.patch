@@ -1,7 +1,8 @@
-Release 1.4.1: the quantizer's squared error is carried in 31 bits. A step of 0 (a configuration
-set that was never loaded) puts every coefficient in the dead zone, where the error is the
-magnitude itself; at -32768 its square is 2^30, which the 30-bit lane output wrapped to 0.
-Applied after eco/txs_1_1.patch and eco/txs_1_3.patch.
+The step-of-0 repair of releases 1.2.1, 1.3.1 and 1.4.1: the quantizer's squared error is carried
+in 31 bits. A step of 0 (a configuration set that was never loaded) puts every coefficient in the
+dead zone, where the error is the magnitude itself; at -32768 its square is 2^30, which the
+30-bit lane output wrapped to 0. Applied after eco/txs_1_1.patch (release 1.2.1) or after
+eco/txs_1_1.patch and eco/txs_1_3.patch (releases 1.3.1 and 1.4.1).
 
 diff --git a/rtl/txs_cost_engine.sv b/rtl/txs_cost_engine.sv
 --- a/rtl/txs_cost_engine.sv

@@ -14,7 +14,16 @@ proc tree_nets {root} {
   return $found
 }
 
+# With TXS_MACRO_REACH_FROM_DRIVER, the reach is measured from the net's driver, so that the wire
+# from the driver to the macro's buffer stays within it. Measured to the nearest sink, a net that
+# already fed the buffer of the macro below counted as within reach of the next one: in release
+# 1.2.1's first layout the four transpose banks' buffers hung in a chain on one net driven from the
+# column's foot, and the top bank was clocked at 377.9 ps at SS.
 proc distance_to_net {x y net} {
+  if {[info exists ::env(TXS_MACRO_REACH_FROM_DRIVER)] && $::env(TXS_MACRO_REACH_FROM_DRIVER)} {
+    lassign [location [[$net getFirstOutput] getInst]] driver_x driver_y
+    return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  }
   set nearest inf
   foreach iterm [$net getITerms] {
     lassign [location [$iterm getInst]] sink_x sink_y
@@ -81,6 +90,13 @@ proc tree_net_near {net x y reach {use_copies 1}} {
 
 set macro_index 0
 set macro_nets [dict create]
+# With TXS_MACROS_AFTER_GATES, the macros' buffers are hung only after the taps and gates have
+# been brought to the target, so that the earliest net is chosen from the balanced arrivals. Chosen
+# before, it tends to lie behind the earliest tap, which the balancing then delays the most: in
+# release 1.2.1's first layouts the transpose banks hung behind a tap that took four delay buffers
+# and were clocked 20 to 28 ps past the 350 ps limit at SS.
+set macros_after_gates [expr {[info exists ::env(TXS_MACROS_AFTER_GATES)] && $::env(TXS_MACROS_AFTER_GATES)}]
+set hang_macros {
 foreach {iterm net} $::macro_clock_pins {
   set inst [$iterm getInst]
   if {![dict exists $macro_nets [$inst getName]]} {
@@ -98,6 +114,10 @@ foreach {iterm net} $::macro_clock_pins {
     puts "Clock tree: [$inst getName] on [$best getName] through [$buffer getName]"
   }
   $iterm connect [dict get $macro_nets [$inst getName]]
+}
+}
+if {!$macros_after_gates} {
+  eval $hang_macros
 }
 
 foreach {gate net} $::memory_clock_gates {
@@ -151,6 +171,10 @@ foreach driver $::clock_tap_drivers {
   }
 }
 balance_branches "gates" $gates $delay_buffer 12 6 $target
+if {$macros_after_gates} {
+  estimate_parasitics -placement
+  eval $hang_macros
+}
 
 set macros {}
 dict for {name macro_net} $macro_nets {

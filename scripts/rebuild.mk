@@ -6,11 +6,29 @@
 RELEASE_TABLE ?= runs/release_checksums.csv
 REBUILD_RELEASES = 1.0 1.1 1.2 1.3
 
-# make targets of each release's layout
+# make targets of each release's layout, and the build folder that holds its files under the
+# table's paths. Releases 1.2 and 1.3 are built without the step-of-0 repair, each in a folder of
+# its own, since build/grade and build/lp hold releases 1.2.1 and 1.3.1.
 REBUILD_TARGETS_1.0 = final
 REBUILD_TARGETS_1.1 = final eco-sources eco
-REBUILD_TARGETS_1.2 = final eco-base grade-sources grade-final
-REBUILD_TARGETS_1.3 = final eco-sources eco lp-sources lp-final
+REBUILD_TARGETS_1.2 = final eco-base release-1.2-layout
+REBUILD_TARGETS_1.3 = final eco-sources eco release-1.3-layout
+REBUILD_BUILD_1.0 = build
+REBUILD_BUILD_1.1 = build
+REBUILD_BUILD_1.2 = $(GRADE_REFERENCE_BUILD)
+REBUILD_BUILD_1.3 = $(LP_REFERENCE_BUILD)
+GRADE_REFERENCE_BUILD = build/release_1_2
+GRADE_REFERENCE_VARS = GRADE_DIR=$(GRADE_REFERENCE_BUILD)/grade GRADE_PATCHES= GRADE_MACRO_REACH_FROM_DRIVER=0 \
+  GRADE_MACROS_AFTER_GATES=0
+
+.PHONY: release-1.2-layout release-1.3-layout
+release-1.2-layout:
+	$(MAKE) -j1 grade-sources $(GRADE_REFERENCE_VARS)
+	$(MAKE) -j1 grade-final $(GRADE_REFERENCE_VARS)
+
+release-1.3-layout:
+	$(MAKE) -j1 lp-sources $(LP_REFERENCE_VARS)
+	$(MAKE) -j1 lp-final $(LP_REFERENCE_VARS)
 
 # The flow does not repeat a stage whose files are newer than its inputs, so results left from an
 # earlier build would be compared instead of a rebuild. The check therefore needs an empty build
@@ -18,7 +36,7 @@ REBUILD_TARGETS_1.3 = final eco-sources eco lp-sources lp-final
 # targets include one that failed fails without a comparison.
 .PHONY: rebuild-check rebuild-check-selftest
 rebuild-check:
-	@for folder in build/flow build/eco build/grade build/lp; do \
+	@for folder in build/flow build/eco $(GRADE_REFERENCE_BUILD) $(LP_REFERENCE_BUILD); do \
 	  if [ -e $$folder ]; then \
 	    echo "REBUILD CHECK FAIL: $$folder holds an earlier build, and the check starts from an empty build folder"; \
 	    exit 1; \
@@ -33,9 +51,9 @@ rebuild-check:
 	    if $(MAKE) -j1 $$target; then made="$$made$$target "; \
 	    else broken="$$broken$$target "; echo "REBUILD: $$release: make $$target failed"; return 1; fi; \
 	  done; \
-	  python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build build $$release; \
+	  python3 scripts/release_checksums.py check --table $(RELEASE_TABLE) --build $$folder $$release; \
 	}; \
-	$(foreach release,$(REBUILD_RELEASES),rebuild $(release) $(REBUILD_TARGETS_$(release)) || failed="$$failed $(release)";) \
+	$(foreach release,$(REBUILD_RELEASES),folder=$(REBUILD_BUILD_$(release)); rebuild $(release) $(REBUILD_TARGETS_$(release)) || failed="$$failed $(release)";) \
 	if [ -n "$$failed" ]; then echo "REBUILD CHECK FAIL: releases$$failed differ from the table or did not build"; exit 1; fi; \
 	echo "REBUILD CHECK PASS: releases $(REBUILD_RELEASES) rebuilt, every file equal to the table"
 

@@ -1,5 +1,6 @@
-# TXS 1.2 GHz speed grade (release 1.2) sign-off configuration: release 1.1's function in a new
-# layout at 833 ps, in release 1.0's outline, pins and pin order
+# TXS 1.2 GHz speed grade (release 1.2.1) sign-off configuration: release 1.1's function with the
+# quantizer's 31-bit squared error, in a new layout at 833 ps, in release 1.0's outline, pins and
+# pin order
 include = "signoff/txs_1200.limits.toml"
 name = "txs_1200"
 design = "grade/txs_1200.json"
@@ -121,3 +122,9 @@ says = "u_quantizer.u_gate_4 still high 200 cycles after the power-up reset"
 patch = "tests/faults/grade_enable_reverted.patch"
 command = "make grade-gating"
 says = "GATING FAIL held-beat enable-clear: 2000 edges of 21 queue gated clocks"
+
+# Power and the static drop are judged over the full-load part of the workload run, which the
+# bench marks with its FIGURE lines.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,6 +1,6 @@
-# TXS low-power revision of the 1.06 GHz part (release 1.3) sign-off configuration: release 1.1's
-# function with a gate on every memory clock port, in a new layout at 943 ps in release 1.0's
-# outline, pins and pin order
+# TXS low-power revision of the 1.06 GHz part (release 1.3.1) sign-off configuration: release 1.1's
+# function with a gate on every memory clock port and the quantizer's 31-bit squared error, in a
+# new layout at 943 ps in release 1.0's outline, pins and pin order
 include = "signoff/txs_lp.limits.toml"
 name = "txs_lp"
 design = "eco/txs_lp.json"
@@ -135,3 +135,9 @@ says = "MEMORY CLOCK FAIL: edges without an access at txs_tb.dut.u_queue.g_sram[
 patch = "tests/faults/lp_memory_access_dropped.patch"
 command = "make memory-clock"
 says = "MEMORY CLOCK FAIL: accesses without an edge at txs_tb.dut.u_cost_engine.u_combiner.u_node_costs.u_macro.rclk"
+
+# Power and the static drop are judged over the full-load part of the workload run, which the
+# bench marks with its FIGURE lines.
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
