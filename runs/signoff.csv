@@ -71,16 +71,16 @@ txs_lp,bench_block_interval_cycles,320
 txs_lp,bench_load_end_ns,4365
 txs_lp,bench_load_start_ns,630
 txs_lp,bench_result_latency_cycles,408
-txs_lp,cell_area_um2,14641.2
+txs_lp,cell_area_um2,14737.2
 txs_lp,core_area_um2,33337.7
 txs_lp,die_area_um2,34979.5
 txs_lp,excepted_endpoints,8
 txs_lp,exceptions,3
-txs_lp,hold_slack_ns,0.010058
+txs_lp,hold_slack_ns,0.009786
 txs_lp,max_delays_ns,0.943
 txs_lp,period_ns,0.943
-txs_lp,power_mw,55.9972
-txs_lp,setup_slack_ns,0.009824
-txs_lp,synth_cells,89651
-txs_lp,timed_endpoints,57270
-txs_lp,wire_length_um,500696
+txs_lp,power_mw,61.1404
+txs_lp,setup_slack_ns,0.011206
+txs_lp,synth_cells,90116
+txs_lp,timed_endpoints,71438
+txs_lp,wire_length_um,502650
