@@ -37,19 +37,19 @@ txs_1200,bench_block_interval_cycles,320
 txs_1200,bench_load_end_ns,3856
 txs_1200,bench_load_start_ns,556
 txs_1200,bench_result_latency_cycles,408
-txs_1200,cell_area_um2,15527.7
+txs_1200,cell_area_um2,15310.7
 txs_1200,core_area_um2,33337.7
 txs_1200,die_area_um2,34979.5
 txs_1200,excepted_endpoints,8
 txs_1200,exceptions,3
-txs_1200,hold_slack_ns,0.007596
+txs_1200,hold_slack_ns,0.006403
 txs_1200,max_delays_ns,0.833
 txs_1200,period_ns,0.833
-txs_1200,power_mw,79.551
-txs_1200,setup_slack_ns,0.012592
-txs_1200,synth_cells,96780
-txs_1200,timed_endpoints,57246
-txs_1200,wire_length_um,528744
+txs_1200,power_mw,87.0578
+txs_1200,setup_slack_ns,0.010613
+txs_1200,synth_cells,95453
+txs_1200,timed_endpoints,71438
+txs_1200,wire_length_um,533257
 txs_dense,bench_block_interval_cycles,320
 txs_dense,bench_load_end_ns,4365
 txs_dense,bench_load_start_ns,630
