@@ -15,7 +15,8 @@ GRADE_SRC = $(GRADE_DIR)/src
 GRADE_FLOW ?= $(GRADE_DIR)/flow
 GRADE_PATCHES ?= eco/txs_1_4_1.patch
 GRADE_PERIOD_NS = 0.833
-# setup margin of synthesis beyond the layout's, as release 1.0's 60 ps unless set
+# setup margin of synthesis beyond the layout's, as release 1.0's 60 ps unless set; 0 and 30 ps left
+# release 1.2.1 with more power at full load, not less (run record r28)
 GRADE_SYNTH_MARGIN ?= 60
 GRADE_RTL = $(GRADE_SRC)/rtl/txs_pkg.sv $(filter-out $(GRADE_SRC)/rtl/txs_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv))
 GRADE_PIN_SOURCE ?= $(ORFS_RESULTS)/6_final.odb
