@@ -7,26 +7,36 @@ its west edge and returns results on its east edge. Its behaviour at the ports i
 the TXS interface specification, and its internal design in the TXS design plan. These notes
 cover what the chip needs to place, connect and time it.
 
-These notes describe release 1.1. It is release 1.0 changed by a functional ECO on its routed
-layout: the queue's unit clock gate now opens only on a beat that is accepted, so a residual
-source that holds ``resid_valid`` while ``resid_ready`` is low no longer keeps the queue's
-clocks running, and spare cell groups have been added for later metal-only changes. Every
-port, pin, the outline, the placement of every 1.0 cell, the clock tree and the wiring of every
-net that the change did not touch are those of release 1.0. The port behaviour is unchanged
-apart from the clock gating, which the patched interface specification of release 1.1 states
-in its section Clock gating at idle.
+Releases offered:
 
-Release 1.2, the 1.2 GHz speed grade, release 1.3, the low-power revision of the 1.06 GHz
-part, and release 1.4.1, its compact derivative, which replaces release 1.4, are described in
-sections of their own at the end of these notes, with how each differs from the release before
-it.
+- release 1.3.1 (``txs_lp``), the low-power revision of the 1.06 GHz part, in release 1.0's slot;
+- release 1.2.1 (``txs_1200``), the 1.2 GHz speed grade, in the same slot of the faster part;
+- release 1.4.1 (``txs_dense``), the compact derivative of the low-power part, in a slot 19%
+  smaller.
+
+Releases withdrawn: 1.0, 1.1, 1.2, 1.3 and 1.4 keep a fault of the quantizer and are no longer
+offered. With a configuration set that was never loaded (steps of 0), a coefficient of exactly
+-32768 loses its squared error of 2^30, so a search under such a set can return a tree whose cost
+leaves it out, against the interface specification, section Quantizer and distortion. Releases
+1.2.1, 1.3.1 and 1.4.1 carry the square in 31 bits. Release 1.3.1 replaces releases 1.0, 1.1
+and 1.3 in their slot, release 1.2.1 replaces release 1.2 (and releases 1.0 and 1.1 where the
+faster part takes them), and release 1.4.1 replaces release 1.4.
+
+The sections from Views to Known weaknesses describe release 1.1, release 1.0 changed by a
+functional ECO on its routed layout, which is withdrawn; they stand here because releases 1.2.1
+and 1.3.1 keep its ports, outline, pins, clocks, resets, port budgets, supply and scan, and its
+kind of views. The queue's unit clock gate opens only on a beat that is accepted, so a residual
+source that holds ``resid_valid`` while ``resid_ready`` is low does not keep the queue's clocks
+running. The offered releases are described in sections of their own at the end of these notes,
+with how each differs from release 1.1.
 
 Views
 -----
 
 ``make handoff`` builds every view from the routed database into ``build/handoff/``, and
 ``make signoff-1.1`` builds those of release 1.1 from the ECO layout, with the spare-cell list
-added (``make signoff`` builds those of release 1.4).
+added. ``make signoff-1.3.1``, ``make signoff-1.2.1`` and ``make signoff`` build those of
+releases 1.3.1, 1.2.1 and 1.4.1 in the same set.
 
 .. list-table::
    :header-rows: 1
@@ -327,16 +337,18 @@ Known weaknesses
 - The scan chains were flushed in a simulation without delays, which checks each chain's
   length, continuity, inversion, clocking and scan enable but not the order of the flops.
 
-Release 1.2: the 1.2 GHz speed grade
-------------------------------------
+Release 1.2.1: the 1.2 GHz speed grade
+--------------------------------------
 
-Release 1.2 (``txs_1200``) is a faster grade of release 1.1 for the transcoder's faster part:
-``clk`` at 833 ps (1.2005 GHz) and ``axi_clk`` at 1666 ps, divided by two outside the block with
-rising edges aligned, and scan shift at 10 ns. Its function, ports, registers, and the interface
-specification's behaviour are those of release 1.1, and its abstract is release 1.0's: the same
-outline (236.412 um by 147.960 um), every signal pin at the same layer, shape and place and in
-the same order, the supply pins on M9 as in release 1.0. It drops into the slot that the chip's
-floorplan gives release 1.0 or 1.1. Its cells, clock tree and wiring are a new layout.
+Release 1.2.1 (``txs_1200``) is a faster grade of release 1.1 for the transcoder's faster part,
+with the quantizer's squared error in 31 bits: ``clk`` at 833 ps (1.2005 GHz) and ``axi_clk`` at
+1666 ps, divided by two outside the block with rising edges aligned, and scan shift at 10 ns. Its
+ports, registers and the interface specification's behaviour are those of release 1.1, and its
+abstract is release 1.0's: the same outline (236.412 um by 147.960 um), every signal pin at the
+same layer, shape and place and in the same order, the supply pins on M9 as in release 1.0. It
+drops into the slot that the chip's floorplan gives release 1.0 or 1.1, and replaces release 1.2
+there. Its cells, clock tree and wiring are a new layout. It misses its energy budget at full load
+by 1.2% (see Power below).
 
 How it differs from release 1.1 at the chip:
 
@@ -348,10 +360,10 @@ How it differs from release 1.1 at the chip:
   obstructions.
 - The spare groups are those of release 1.1 in number, cells and tiles (51 groups of 12 RVT
   cells), in places of the grade's own placement, listed in ``txs_spare_cells.txt``.
-- About 0.1% of the cells are SLVT and a quarter LVT; see Power below for what that costs.
+- 0.3% of the cells are SLVT and a quarter LVT; see Power below for what that costs.
 
-Port timing of the grade at SS and FF, timed without a port driver as its Liberty views are,
-against the grade's budgets (run record r13):
+Port timing of the grade at SS and FF, timed without a port driver as its Liberty views are
+(run record r28):
 
 .. list-table::
    :header-rows: 1
@@ -360,72 +372,73 @@ against the grade's budgets (run record r13):
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - ``resid_*``
-     - 46.9 (``resid_ready``'s view 6.0 ps lower)
-     - 5.5
+     - 43.5
+     - 2.0
    * - ``result_*``
-     - 39.2
-     - 34.8
+     - 23.3
+     - 26.9
    * - ``s_axi_*``
-     - 64.9
-     - 8.0
+     - 61.5
+     - 17.5
    * - ``scan_*``
-     - 125.5
-     - 14.1
+     - 114.0
+     - 13.9
 
-The views were read back against the routed layout as for release 1.1: every judged port
-within 5 ps of the routed layout's own timing, but ``resid_ready``'s setup at SS (view 6.0 ps
-lower) and ``s_axi_araddr[5]``'s hold at SS (view 5.8 ps lower), where the view follows the
-router's timer on one OA331 and one AO221 cell; both differences are on the pessimistic side.
-The residual inputs' hold at FF is the tightest port figure: a source that drives them with
-sharper edges than a ``BUFx4_ASAP7_75t_L`` through a short wire must check their hold with the
-FF model.
+The views were read back against the routed layout as for release 1.1: every judged port within
+5 ps of the routed layout's own timing, but nine differences on the AXI read path (up to 19.9 ps
+on ``s_axi_araddr[7]``'s hold at SS), each with the view on the pessimistic side; the one on
+``s_axi_araddr[5]``'s hold was traced on release 1.2's layout to the router's timer on an AO221
+cell, and the others stand on the ports and in the sense traced on releases 1.3 and 1.4.1. The residual inputs' hold at FF is the
+tightest port figure, 2.0 ps with an ideal input edge: a source that drives them with sharper
+edges than a ``BUFx4_ASAP7_75t_L`` through a short wire must check their hold with the FF model.
 
 Clocks. The grade's trees are built like release 1.0's, of LVT buffers and clock gates, to the
-same targets: insertion at most 350 ps and skew at most 80 ps at every corner. At SS the mean
-insertion of ``clk``'s registers is 325.1 ps, the latest register is clocked at 343.4 ps and the
-latest macro clock pin at 340.0 ps (an estimate from the macros' typical views), against 330.3 and
-334.9 ps in release 1.1; the sign-off command's mean latency is 318.4 ps against 311.2 ps. The
-pipe's spine sees about 7 ps more latency than with release 1.1, and the grade keeps only
-6.6 ps of the 350 ps limit at its latest register.
+same targets: insertion at most 350 ps and skew at most 80 ps at every corner. Each macro's clock
+buffer is hung after the taps and gates are balanced, on the earliest net of its unit gate's tree
+whose driver lies within 40 um. At SS the mean insertion of ``clk``'s registers is 313.0 ps, the
+latest register is clocked at 329.3 ps and the latest macro clock pin at 324.9 ps (an estimate
+from the macros' typical views); ``axi_clk``'s registers reach 331.6 ps. The sign-off command's
+mean latency is 311.8 ps and its skew 35.5 ps.
 
-Power. At 833 ps the block draws more per second, but about the same per block: standard cells
-at full load 102.74 mW at TT (release 1.1: 87.34 mW at 943 ps, 98.9 mW scaled to 833 ps; the
-grade's budget is 103.8 mW), quarter load 24.05 mW and idle 0.83 mW, so idle is 0.8% and quarter
-load 23.4% of full load, as in release 1.1. The supply network and its drop limit are release
-1.0's; the grade's static drop stays within 3% per rail.
+Power. At 833 ps the block draws more per second: standard cells at full load 105.01 mW at TT
+(release 1.1: 87.34 mW at 943 ps, 98.9 mW scaled to 833 ps), quarter load 24.52 mW and idle
+0.76 mW, so idle is 0.7% and quarter load 23.3% of full load. The grade's energy budget is 103.8 mW
+at full load (release 1.1's figure scaled to 833 ps, plus 5%), which release 1.2.1 misses by
+1.21 mW; the chip's power plan should take 105.01 mW. The sign-off command, which simulates the
+final netlist over the workload run's full-load window, finds 87.06 mW, and at that power
+the static drop is 2.88% on ``VDD`` and 2.72% on ``VSS``, within the 3% limit with 0.12% to spare over release 1.0's supply network.
 
-Release 1.2's figures come from run record r13 (``make signoff`` from a fresh clone); the
-targets and their results are in the README.
+Release 1.2.1's figures come from run record r28; the targets and their results are in the
+README.
 
-Release 1.3: the low-power revision of the 1.06 GHz part
---------------------------------------------------------
+Release 1.3.1: the low-power revision of the 1.06 GHz part
+----------------------------------------------------------
 
-Release 1.3 (``txs_lp``) replaces release 1.1 in the transcoder's 1.06 GHz part: ``clk`` at 943
-ps and ``axi_clk`` at 1886 ps, divided by two outside the block with rising edges aligned, and
-scan shift at 10 ns, with release 1.1's function, ports, registers and interface behaviour and
-release 1.0's abstract (outline, every signal pin at the same layer, shape and place and in the
-same order, the supply pins on M9). It drops into the slot that the chip's floorplan gives
-release 1.0 or 1.1; its cells, clock tree and wiring are a new layout.
+Release 1.3.1 (``txs_lp``) replaces releases 1.0, 1.1 and 1.3 in the transcoder's 1.06 GHz
+part: ``clk`` at 943 ps and ``axi_clk`` at 1886 ps, divided by two outside the block with rising
+edges aligned, and scan shift at 10 ns, with release 1.1's ports, registers and interface
+behaviour and release 1.0's abstract (outline, every signal pin at the same layer, shape and place
+and in the same order, the supply pins on M9). Its cells, clock tree and wiring are a new layout.
 
 Inside the block each memory clock port has a clock gate of its own, whose enable is the signal
 that the port samples, so that a memory is clocked only in the cycles in which it reads or
-writes. Nothing changes at the ports: the read data of every memory holds between reads, and
-every run of the testbench gives the same results, cycle for cycle, as on release 1.1.
+writes. Nothing changes at the ports: the read data of every memory holds between reads. The
+quantizer carries the squared error in 31 bits, so a coefficient of exactly -32768 under a step of
+0 adds its 2^30 to the distortion, as the interface specification states.
 
 How it differs from release 1.1 at the chip:
 
 - The port budgets, the reset bound, the clock targets and the supply network are release
   1.0's and 1.1's.
-- The revision's views (the same set as release 1.1's, from its routed database) replace
-  release 1.1's; the LEF is release 1.0's abstract in pins and outline, with the revision's
-  obstructions.
+- The views (the same set as release 1.1's, from its routed database) replace release 1.1's; the
+  LEF is release 1.0's abstract in pins and outline, with the revision's obstructions.
 - The spare groups are those of release 1.1 in number, cells and tiles (51 groups of 12 RVT
   cells), in places of the revision's own placement, listed in ``txs_spare_cells.txt``.
 - Power is lower, mostly in the memories; see Power below. The cells are RVT and LVT, as in
   release 1.1, with a larger share of RVT.
 
 Port timing of the revision at SS and FF, timed without a port driver as its Liberty views are
-(release run):
+(run record r28):
 
 .. list-table::
    :header-rows: 1
@@ -434,49 +447,55 @@ Port timing of the revision at SS and FF, timed without a port driver as its Lib
      - Setup slack at SS (ps)
      - Hold slack at FF (ps)
    * - ``resid_*``
-     - 43.3
-     - 9.5
+     - 43.4
+     - 3.5
    * - ``result_*``
-     - 25.7
-     - 33.7
+     - 57.5
+     - 25.3
    * - ``s_axi_*``
-     - 216.5
-     - 10.2
+     - 205.1
+     - 13.2
    * - ``scan_*``
-     - 207.2
-     - 12.1
+     - 86.9
+     - -3.2 (``scan_in``; see below)
 
 The views were read back against the routed layout as for release 1.1: every judged port within
-5 ps of the routed layout's own timing, but ten differences on the AXI read path, four setup and
-one hold at each of SS and FF, where the view follows the router's timer on one AO32x1 cell and on
-AO332x1 and OA331x1 cells (up to 11.1 ps on ``s_axi_araddr[7]``'s hold at SS); every one is on the
-pessimistic side.
+5 ps of the routed layout's own timing, but nine differences on the AXI read-address path (up to
+18.8 ps on ``s_axi_araddr[7]``'s hold at SS), each with the view on the pessimistic side, on the
+ports and in the sense that were traced on release 1.3's layout to the router's timer on AO and
+OA cells. With an ideal input edge, as the views are timed, the scan inputs miss hold at FF by
+3.2 ps and the residual inputs keep 3.5 ps; with the specification's ``BUFx4_ASAP7_75t_L`` port
+driver the layout meets hold everywhere (+9.8 ps at worst). A tester or chip that drives
+``scan_in`` with sharper edges than that driver through a short wire must add hold delay on its
+side, and one that drives the residual port so must check its hold with the FF model.
 
-Clocks. The revision's trees are built like release 1.1's, of LVT buffers and clock gates, to
-the same targets. Each memory gate stands where release 1.1 had a macro clock buffer, on its unit
-gate's tree, with no buffer behind it, and delay buffers ahead of it bring the macro clock pins
-to the registers' insertion. At SS the mean insertion of ``clk``'s registers is 317.0 ps, the latest register is
-clocked at 343.6 ps and the latest macro clock pin at 325.2 ps (an estimate from the macros'
-typical views), against 330.3 and 334.9 ps in release 1.1; the sign-off command's mean latency is
-311.6 ps and its skew 42.7 ps. The memory gates' enables meet setup at SS against the gates' own
-clock pins with 22.6 ps (the first SRAM's select, formed within the cycle) to 541 ps to spare.
+Clocks. The trees are built like release 1.1's, of LVT buffers and clock gates, to the same
+targets. Each memory gate stands where release 1.1 had a macro clock buffer, on its unit gate's
+tree, with no buffer behind it, and each unit gate with memory gates below it stays at the tap
+nearest their macros' clock pins. At SS the mean insertion of ``clk``'s registers is 320.6 ps,
+the latest register is clocked at 341.2 ps and the latest macro clock pin at 313.6 ps (an
+estimate from the macros' typical views); ``axi_clk``'s registers lie at 302.4 to 337.8 ps. The
+sign-off command's mean latency is 320.1 ps and its skew 46.3 ps. The memory gates' enables meet
+setup at SS against the gates' own clock pins with 29.8 ps (the first SRAM's select) to 601.7 ps
+to spare, and the queue's unit gate with 38.9 ps.
 
-Power. At TT with the bench's activity, memory outputs included, the block draws 101.86 mW at full
-load, 24.41 mW at quarter load and 1.60 mW at idle, against 120.19, 29.37 and 1.64 mW for release
-1.1 measured the same way; the standard cells take 85.30, 20.14 and 0.70 mW. The supply network
-and its drop limit are release 1.0's, and the static drop is 1.59% of the supply. The macro part of the saving rests on the kit's memory views, which charge
-every clock edge the same energy whether or not the memory is enabled. A compiled memory charges
-a deselected edge far less, so on a chip with compiled memories most of that saving would
-already be there without the gates, and the revision's advantage over release 1.1 would be
-smaller than these figures say.
+Power. At TT with the bench's activity, memory outputs included, the block draws 100.60 mW at full
+load, 24.08 mW at quarter load and 1.635 mW at idle, against 120.19, 29.37 and 1.642 mW for
+release 1.1 measured the same way; the standard cells take 84.04, 19.82 and 0.73 mW. The sign-off
+command, which simulates the final netlist over the workload run's full-load window, finds 61.14
+mW, and at that power the static drop is 1.71% on ``VDD`` and 1.61% on ``VSS`` over release 1.0's
+supply network. The macro part of the saving rests on the kit's memory views, which charge every
+clock edge the same energy whether or not the memory is enabled. A compiled memory charges a
+deselected edge far less, so on a chip with compiled memories most of that saving would already
+be there without the gates.
 
-Release 1.3's figures come from run record r19 (``make signoff`` from a fresh clone); the
-targets and their results are in the README.
+Release 1.3.1's figures come from run record r28; the targets and their results are in the
+README.
 
 Release 1.4.1: the compact derivative of the low-power part
 -----------------------------------------------------------
 
-Release 1.4.1 (``txs_dense``) is release 1.3 in a smaller slot: the same ports, registers,
+Release 1.4.1 (``txs_dense``) is release 1.3.1 in a smaller slot: the same ports, registers,
 interface behaviour, memory clock gates and power measures, with ``clk`` at 943 ps,
 ``axi_clk`` at 1886 ps and scan shift at 10 ns, in a die of 213.138 x 133.380 um (28,428 um2)
 against release 1.0's 236.412 x 147.960 um (34,980 um2). Its cells, clock tree and wiring are a
@@ -484,15 +503,10 @@ new layout, and every port keeps its edge, layer, pin shape and place in the ord
 edge, so the chip's wiring to the block keeps its order while the pins move with the shorter
 edges.
 
-Release 1.4.1 replaces release 1.4, the first layout of this slot, which keeps a fault that
-releases 1.0 to 1.3 share. With a configuration set that was never loaded (steps of 0), a
-coefficient of exactly -32768 lost its squared error of 2^30, so a search under such a set could
-pick a tree whose cost leaves it out. Release 1.4.1's quantizer carries the square in 31 bits,
-and the interface specification's rule (section Quantizer and distortion) now holds for every
-coefficient. Its pins and outline are release 1.4's, and its views the same set, from a new
-layout.
+Release 1.4.1 replaces release 1.4, the first layout of this slot. Its pins and outline are
+release 1.4's, and its views the same set, from a new layout.
 
-How it differs from release 1.3 at the chip:
+How it differs from release 1.3.1 at the chip:
 
 - The slot is 19% smaller, 1.6:1 as before, with the supply pins on M9 over the new core.
 - The pins move as the table below gives; the port list and the order of the pins along each
@@ -500,7 +514,7 @@ How it differs from release 1.3 at the chip:
 - The port budgets, the reset bound, the clock targets and the supply network are release 1.0's.
 - The spare groups are release 1.1's cells, one group per 25 x 25 um tile of standard-cell area,
   37 groups in this outline (444 cells), listed in ``txs_spare_cells.txt``.
-- The views are the same set as release 1.3's, from the derivative's routed database. The
+- The views are the same set as release 1.3.1's, from the derivative's routed database. The
   shift mode's constraints leave ``scan_en`` free, as in every release's handed-off
   ``txs_shift.sdc`` now, and give it half the 10 ns period outside the block.
 
@@ -568,7 +582,7 @@ but two differences on the AXI read path (``s_axi_araddr[7]`` hold, 22.5 ps at S
 FF), where the view follows the router's timer on OA331x1 and AO332x1 cells; each is on the
 pessimistic side. ``scan_en`` has no arc in the views, which are of the functional mode.
 
-Clocks. The trees are built as in release 1.3, of LVT buffers and clock gates, to the same
+Clocks. The trees are built as in release 1.3.1, of LVT buffers and clock gates, to the same
 targets, with the trunk and the two-level H-tree scaled to the smaller core; a unit gate with
 memory clock gates below it stays at the tap whose farthest memory clock pin is nearest. At SS
 the mean insertion of ``clk``'s registers is 301.7 ps, the latest register is clocked at 319.1
@@ -579,7 +593,7 @@ pins with 41.1 ps (the second SRAM's select) to 640.4 ps to spare.
 
 Power. At TT with the bench's activity, memory outputs included, the project's power runs give
 101.08 mW at full load, 24.09 mW at quarter load and 1.478 mW at idle, against 101.86, 24.41
-and 1.60 mW for release 1.3 measured the same way; the standard cells take 84.50, 19.82
+and 1.60 mW for release 1.3 (withdrawn, built as the reference) measured the same way; the standard cells take 84.50, 19.82
 and 0.58 mW. These runs propagate the registers' and memories' activity through the logic,
 which counts more toggles in the arithmetic than occur. The sign-off command simulates the
 final netlist over the same full-load window and finds 60.46 mW, 30.39 mW in the standard
@@ -588,7 +602,7 @@ assumes); neither counts glitches. At that power the static drop is 1.83% on ``V
 on ``VSS``, at the transpose register files in the middle of the die, over release 1.0's supply
 network. Hold repair on the residual inputs uses the kit's delay cells, which toggle with the
 residual data while ``resid_valid`` is low, so an idle source that holds its data lines still
-draws less than these idle figures. As for release 1.3, the macro figures rest on the kit's
+draws less than these idle figures. As for release 1.3.1, the macro figures rest on the kit's
 memory views.
 
 Release 1.4.1's figures come from run record r26 (``make signoff`` from a fresh clone); the

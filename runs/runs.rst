@@ -327,3 +327,25 @@ and placement parasitics up to placement, the built tree and extracted parasitic
      - 100,120 placed
      - 14,565 placed
      - r27_dense_repair_release_commit
+   * - r28
+     - cf378fb
+     - release 1.3.1 (txs_lp) in the development build: layouts A and B, SIGNOFF PASS of B (whole run with --record); own checks, power against release 1.1 and hand-off read-back passed
+     - +11.2 (sign-off, B)
+     - 0
+     - +9.8 ps (sign-off, B)
+     - not recorded
+     - 0
+     - 100,857 placed (B)
+     - 14,737 (B)
+     - r28_repaired_releases
+   * - r28
+     - cf378fb
+     - release 1.2.1 (txs_1200) in the development build: layouts A to E, SIGNOFF PASS of C (whole run with --record); own checks and hand-off read-back passed, energy budget missed (105.01 against 103.8 mW)
+     - +10.6 (sign-off, C)
+     - 0
+     - +6.4 ps (sign-off, C)
+     - not recorded
+     - 0
+     - 106,505 placed (C)
+     - 15,311 (C)
+     - r28_repaired_releases
