@@ -21,10 +21,26 @@ b6b9b24a6d57c1b9165a61361e847313), and release 1.0's DEF to the development buil
 The sign-off command ran with the release bars, its ``record`` check comparing the run with the
 figures that run record r28 wrote.
 
-When this record was written, the target was still running its later parts: the own checks'
-self-tests, the memory gates' figures, the memory clock check and its self-test, the power
-against release 1.1 and its self-test, and the 1.3.1 hand-off views with their read-back. Their
-results are not given here. The read-back in this clone uses commit 6467b45's list of explained
-differences, which names release 1.3's differences, not release 1.3.1's (run record r28), so it is
-expected to fail there; the list that the development build's read-back passed with is in commit
-a0810b6.
+The parts after the command, in the target's order, up to the time this record was written:
+
+.. code-block:: text
+
+   CHECKS PASS on the final layout: xcheck check-floorplan utilization gated-flops vt-share
+     clock-tree scan-shift
+   CHECKS SELFTEST PASS: xcheck-selftest check-floorplan-selftest utilization-selftest
+     gated-flops-selftest vt-share-selftest power-selftest clock-tree-selftest eco-route-selftest
+     scan-shift-selftest
+   MEMORY CLOCK PASS: 12 ports over 11 runs, 449739 accesses in 951210 wrapper clock cycles
+   SELFTEST PASS: the clean copy passed and lp_memory_gate_held lp_memory_access_dropped failed
+     of their own kind
+   POWER RATIO PASS: idle 0.9% (at most 15%), quarter load 23.6% (at most 40%)
+   LP POWER PASS
+   SELFTEST PASS (power chain on the layout's logs, and the judge against release 1.1)
+   HANDOFF PASS: 9 views, commit 6467b45, MANIFEST.txt in build/lp/handoff
+
+The hand-off read-back and its self-test were still running when this record was written, and
+their results are not given here. The read-back in this clone uses commit 6467b45's list of
+explained differences, which names release 1.3's differences, not release 1.3.1's (run record
+r28), so it is expected to fail there; the list with which the development build's read-back and
+its self-test passed is in commit a0810b6. The target's own verdict and time are therefore not
+recorded.

@@ -82,8 +82,10 @@ its self-test, and the 1.3.1 hand-off views with their read-back, once the list 
 differences named the new layout's nine on the AXI read-address path. `make signoff-1.3.1` from a
 fresh clone of commit cf378fb, brought to commit 6467b45 (its record of the sign-off figures) before
 the target ran (run r29), rebuilt the layout byte for byte and passed the sign-off command with the
-release bars (SIGNOFF PASS, 31 checks, `record` among them) and the own checks; run r29 says which
-of its later parts had finished when these notes were written.
+release bars (SIGNOFF PASS, 31 checks, `record` among them), the own checks and their self-tests,
+the memory clock check and its self-test, the power against release 1.1 and its self-test, and wrote
+the 1.3.1 hand-off views; its read-back, which runs there with the earlier list of explained
+differences, had not finished when these notes were written.
 
 **Release 1.2.1, the repaired 1.2 GHz speed grade (`txs_1200`), SIGNOFF PASS, energy budget
 missed.** Release 1.2.1 is release 1.2 with the step-of-0 repair: release 1.1's function with the
@@ -207,7 +209,7 @@ Closed, each as its run record says:
   `signoff/txs_lp.toml` (SIGNOFF PASS), and the own checks and their self-tests, the memory clock
   check, the gating bench, the power against release 1.1 and the hand-off views with their read-back
   on it; `make signoff-1.3.1` from a fresh clone (run r29) rebuilt the layout byte for byte and
-  passed the sign-off command with the release bars and the own checks;
+  passed every part up to the hand-off views, the sign-off command with the release bars among them;
 - release 1.2.1 (run r28), but for its energy budget: the repaired copy with the extremes run,
   its new layout with the macro buffers hung on balanced nets within reach, the sign-off
   command's whole run on `signoff/txs_1200.toml` (SIGNOFF PASS), and the own checks and their
