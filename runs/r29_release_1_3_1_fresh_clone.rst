@@ -38,9 +38,15 @@ The parts after the command, in the target's order, up to the time this record w
    SELFTEST PASS (power chain on the layout's logs, and the judge against release 1.1)
    HANDOFF PASS: 9 views, commit 6467b45, MANIFEST.txt in build/lp/handoff
 
-The hand-off read-back and its self-test were still running when this record was written, and
-their results are not given here. The read-back in this clone uses commit 6467b45's list of
-explained differences, which names release 1.3's differences, not release 1.3.1's (run record
-r28), so it is expected to fail there; the list with which the development build's read-back and
-its self-test passed is in commit a0810b6. The target's own verdict and time are therefore not
-recorded.
+The hand-off read-back then failed, as expected: it ran with commit 6467b45's list of explained
+differences, which names release 1.3's, and found the same nine differences on the AXI
+read-address path (for example ``s_axi_araddr[3]`` setup at SS, view 214.2 against routed 226.9
+ps) that the development build's read-back found (run record r28); its self-test failed with it.
+The list with which the development build's read-back and its self-test passed is in commit
+a0810b6, after the clone's commit. The target ended ``make signoff-1.3.1: failed parts:
+handoff-check handoff-check-selftest`` after 2 hours 34 minutes on the shared machine; the
+read-back was not run again in the clone with the renewed list.
+
+On the development build at commit c0e956c, the sign-off command with the release bars on
+release 1.4.1's unchanged layout (``signoff run signoff/txs_dense.toml --release``) passed:
+SIGNOFF PASS txs_dense, 31 checks passed.

@@ -57,10 +57,10 @@ equal to the table of release checksums, the sign-off command on `signoff/txs_de
 release bars, the own checks and their self-tests, the memory clock check and its self-test, the
 power judge against releases 1.3 and 1.1 and its self-test, and the 1.4.1 hand-off views with their
 read-back. At the current commit `make signoff` builds release 1.3, its reference, under
-`build/release_1_3` (run r28 found it equal to the table of release checksums, the derivative's DEF
+`build/release_1_3`; run r28 found it equal to the table of release checksums, the derivative's DEF
 byte-identical to run r27's, and the own checks, their self-tests and the power judge against
-release 1.3 passing on it); the sign-off command was not run again on the derivative, whose sources,
-configuration and layout are the release commit's.
+release 1.3 passing on it, and the sign-off command with the release bars passed again on the
+derivative (SIGNOFF PASS, 31 checks; run r29).
 
 **Release 1.3.1, the repaired low-power revision of the 1.06 GHz part (`txs_lp`), SIGNOFF PASS.**
 Release 1.3.1 is release 1.3 with the step-of-0 repair: release 1.1's function with a clock gate on
@@ -80,12 +80,12 @@ against 87.36 mW (3.8% lower), 24.08 mW at quarter load and 1.635 mW at idle (re
 the memory clock check and its self-test, the clock-gating bench, the power against release 1.1 and
 its self-test, and the 1.3.1 hand-off views with their read-back, once the list of explained
 differences named the new layout's nine on the AXI read-address path. `make signoff-1.3.1` from a
-fresh clone of commit cf378fb, brought to commit 6467b45 (its record of the sign-off figures) before
-the target ran (run r29), rebuilt the layout byte for byte and passed the sign-off command with the
-release bars (SIGNOFF PASS, 31 checks, `record` among them), the own checks and their self-tests,
-the memory clock check and its self-test, the power against release 1.1 and its self-test, and wrote
-the 1.3.1 hand-off views; its read-back, which runs there with the earlier list of explained
-differences, had not finished when these notes were written.
+fresh clone of commit cf378fb, brought to commit 6467b45 before the target ran (run r29), rebuilt
+the layout byte for byte and passed the sign-off command with the release bars (SIGNOFF PASS, 31
+checks, `record` among them), the own checks and their self-tests, the memory clock check and its
+self-test, the power against release 1.1 and its self-test, and wrote the 1.3.1 hand-off views; its
+read-back and the read-back's self-test failed there on the earlier list of explained differences,
+which commit a0810b6 renewed after it, and were not run again in the clone.
 
 **Release 1.2.1, the repaired 1.2 GHz speed grade (`txs_1200`), SIGNOFF PASS, energy budget
 missed.** Release 1.2.1 is release 1.2 with the step-of-0 repair: release 1.1's function with the
@@ -209,7 +209,8 @@ Closed, each as its run record says:
   `signoff/txs_lp.toml` (SIGNOFF PASS), and the own checks and their self-tests, the memory clock
   check, the gating bench, the power against release 1.1 and the hand-off views with their read-back
   on it; `make signoff-1.3.1` from a fresh clone (run r29) rebuilt the layout byte for byte and
-  passed every part up to the hand-off views, the sign-off command with the release bars among them;
+  passed every part up to the hand-off views, the sign-off command with the release bars among them
+  (its read-back failed there on the earlier list of explained differences);
 - release 1.2.1 (run r28), but for its energy budget: the repaired copy with the extremes run,
   its new layout with the macro buffers hung on balanced nets within reach, the sign-off
   command's whole run on `signoff/txs_1200.toml` (SIGNOFF PASS), and the own checks and their
@@ -229,9 +230,9 @@ Open:
   what limits it is the placed power of the synthesized netlist at 833 ps, which the flow's size
   and threshold-voltage recovery can't take back within the setup slack it keeps;
 - not run at this commit: `make signoff-1.2.1` as one target or from a fresh clone, the sign-off
-  command with the release bars on releases 1.2.1 and 1.4.1 (the whole runs of release 1.2.1 and of
-  release 1.3.1 in the development build were made with `--record`, which the release bars exclude),
-  and `make rebuild-check`, which now builds releases 1.2 and 1.3 under `build/release_1_2` and
+  command with the release bars on release 1.2.1 (the whole runs of release 1.2.1 and of release
+  1.3.1 in the development build were made with `--record`, which the release bars exclude), and
+  `make rebuild-check`, which now builds releases 1.2 and 1.3 under `build/release_1_2` and
   `build/release_1_3`; release 1.3 was built there and found equal to the table, release 1.2 was
   not;
 - releases 1.0 and 1.1 keep the fault, and their sign-off configurations list the locked bench's
@@ -404,8 +405,8 @@ commit 6467b45, on a machine shared with two layouts and a sign-off run (run r28
 minutes from a fresh clone of commit 17760ca beside release 1.4.1's run (run r27). `make signoff`
 from a fresh clone of release 1.4.1's commit df34b2d took 1 hour 30 minutes (run r27), from commit
 d2b5a01 1 hour 31 minutes (run r26), and from release 1.4's commit c03515b 3 hours 3 minutes on a
-machine shared with two other sign-off targets (run r23). Run r29 gives the time of `make
-signoff-1.3.1` from a fresh clone.
+machine shared with two other sign-off targets (run r23). `make signoff-1.3.1` from a fresh clone
+took 2 hours 34 minutes on a machine shared with other builds (run r29).
 
 ## Layout of the repository
 
