@@ -15,7 +15,7 @@ release 1.4.1 puts it into a die 19% smaller.
 |---|---|---|---|
 | 1.4.1 | `txs_dense` | the compact slot, 213.1 x 133.4 um | offered, SIGNOFF PASS |
 | 1.3.1 | `txs_lp` | release 1.0's slot, 236.4 x 148.0 um, 943 ps | offered, SIGNOFF PASS |
-| 1.2.1 | `txs_1200` | release 1.0's slot, 833 ps | offered, SIGNOFF PASS, energy budget missed |
+| 1.2.1 | `txs_1200` | release 1.0's slot, 833 ps | offered, not signed off: its energy budget is missed (`tb/pending`) |
 | 1.4 | `txs_dense` at commit c03515b | the compact slot | withdrawn, replaced by 1.4.1 |
 | 1.3 | `txs_lp` at commit 91271a6 | release 1.0's slot | withdrawn, replaced by 1.3.1 |
 | 1.2 | `txs_1200` at commit b9723de | release 1.0's slot, 833 ps | withdrawn, replaced by 1.2.1 |
@@ -87,22 +87,22 @@ self-test, the power against release 1.1 and its self-test, and wrote the 1.3.1 
 read-back and the read-back's self-test failed there on the earlier list of explained differences,
 which commit a0810b6 renewed after it, and were not run again in the clone.
 
-**Release 1.2.1, the repaired 1.2 GHz speed grade (`txs_1200`), SIGNOFF PASS, energy budget
-missed.** Release 1.2.1 is release 1.2 with the step-of-0 repair: release 1.1's function with the
-quantizer's squared error in 31 bits, in a new layout at 833 ps (`clk`) and 1666 ps (`axi_clk`) in
-release 1.0's outline, pins and pin order, so that it drops into the same slot of the transcoder's
-faster part. Its layout inputs are those of commit cf378fb: release 1.2's flow with each macro's
-clock buffer hung after the taps and gates are balanced, on the earliest net whose driver lies
-within reach, without which the new layouts clocked a transpose bank at 377.9 and 369.4 ps. The
-sign-off command passed every check of `signoff/txs_1200.toml` on it (run r28): setup +10.6 ps at SS
-and hold +6.4 ps at FF over both modes and all corners, the shift mode with `scan_en` free, mean
-clock latency 311.8 ps and skew 35.5 ps, and a static drop of 2.88% on VDD and 2.72% on VSS at the
-command's 87.06 mW over the full-load window. It misses its energy budget: 105.01 mW in standard
-cells at full load at TT against at most 103.8 mW (release 1.2: 102.74 mW), after three layouts
-(Open), so `make signoff-1.2.1` fails its power part. Its other parts passed one by one in the same
-build: the own checks and their self-tests, the power ratios (idle 0.7%, quarter load 23.3%) and the
-power chain's self-test, the swap's self-test, the clock-gating bench, and the 1.2.1 hand-off views
-with their read-back. `make signoff-1.2.1` was not run as one target or from a fresh clone.
+**Release 1.2.1, the repaired 1.2 GHz speed grade (`txs_1200`), not signed off: its energy
+budget is missed.** Release 1.2.1 is release 1.2 with the step-of-0 repair: release 1.1's function
+with the quantizer's squared error in 31 bits, in a new layout at 833 ps (`clk`) and 1666 ps
+(`axi_clk`) in release 1.0's outline, pins and pin order, so that it drops into the same slot of
+the transcoder's faster part. Its layout inputs are those of commit cf378fb: release 1.2's flow
+with each macro's clock buffer hung after the taps and gates are balanced, on the earliest net
+whose driver lies within reach. The sign-off command passed every check of
+`signoff/txs_1200.toml` on it (run r28): setup +10.6 ps at SS and hold +6.4 ps at FF over both
+modes and all corners, the shift mode with `scan_en` free, mean clock latency 311.8 ps and skew
+35.5 ps, and a static drop of 2.88% on VDD and 2.72% on VSS at the command's 87.06 mW over the
+full-load window. The release is not signed off, because one of the project's own scripts fails:
+the energy budget at full load (Open). It is offered on this layout, the best of those routed.
+Its other parts passed one by one in the same build: the own checks and their self-tests, the
+power ratios (idle 0.7%, quarter load 23.3%) and the power chain's self-test, the swap's
+self-test, the clock-gating bench, and the 1.2.1 hand-off views with their read-back. `make
+signoff-1.2.1` was not run as one target or from a fresh clone.
 
 **Release 1.4 (commit c03515b), withdrawn.** The first layout of the compact slot keeps the fault
 of the step of 0, and release 1.4.1 replaces it in the same outline with the same pins. Its layout
@@ -165,7 +165,7 @@ of the period, an energy budget at full load, and release 1.0's outline and pins
 
 | Target | Specification | Release 1.4.1 (r26, r27) | Release 1.3.1 (r28) | Release 1.2.1 (r28) | Release 1.1 (r10), withdrawn | Release 1.0 (r9), withdrawn | From |
 |---|---| --- |---|---|---|---|---|
-| Offered | | yes; replaces release 1.4, withdrawn | yes; replaces releases 1.3, 1.1 and 1.0, withdrawn | yes, with its energy budget missed (Open); replaces release 1.2, withdrawn | no: keeps the fault of the step of 0 | no: keeps the fault of the step of 0 | |
+| Offered | | yes; replaces release 1.4, withdrawn | yes; replaces releases 1.3, 1.1 and 1.0, withdrawn | yes, not signed off: its energy budget is missed (Open, `tb/pending`); replaces release 1.2, withdrawn | no: keeps the fault of the step of 0 | no: keeps the fault of the step of 0 | |
 | Core clock at SS, 0.63 V, 100 C | 943 ps (1.0, 1.1) or 833 ps (1.2), setup uncertainty 28 ps; 1.1 within 2 ps of 1.0 | worst setup slack +7.8 ps over both modes and all corners | worst setup slack +11.2 ps over both modes and all corners | worst setup slack +10.6 ps over both modes and all corners | +22.6 ps | +22.8 ps | sign-off `slack`, goal `setup_slack_ns` |
 | Hold at FF | uncertainty 8 ps; 1.1 within 2 ps of 1.0 | worst hold slack +5.6 ps | worst hold slack +9.8 ps | worst hold slack +6.4 ps | +8.9 ps | +9.0 ps | sign-off `slack`, goal `hold_slack_ns` |
 | AXI4-Lite clock | 1886 ps (1.0, 1.1) or 1666 ps (1.2), synchronous with clk | met in the same run | met in the same run | met in the same run | met | met | sign-off `slack` |
@@ -211,10 +211,10 @@ Closed, each as its run record says:
   on it; `make signoff-1.3.1` from a fresh clone (run r29) rebuilt the layout byte for byte and
   passed every part up to the hand-off views, the sign-off command with the release bars among them
   (its read-back failed there on the earlier list of explained differences);
-- release 1.2.1 (run r28), but for its energy budget: the repaired copy with the extremes run,
-  its new layout with the macro buffers hung on balanced nets within reach, the sign-off
-  command's whole run on `signoff/txs_1200.toml` (SIGNOFF PASS), and the own checks and their
-  self-tests, the gating bench, the swap's self-test and the hand-off views with their
+- release 1.2.1 (run r28), but for its energy budget (Open): the repaired copy with the
+  extremes run, its new layout with the macro buffers hung on balanced nets within reach, the
+  sign-off command's whole run on `signoff/txs_1200.toml` (SIGNOFF PASS), and the own checks and
+  their self-tests, the gating bench, the swap's self-test and the hand-off views with their
   read-back on it;
 - the withdrawal of releases 1.0, 1.1, 1.2, 1.3 and 1.4, each replaced as the table at the top
   says; release 1.3 is still built, without the repair, as release 1.4.1's reference, equal to
@@ -222,13 +222,13 @@ Closed, each as its run record says:
 
 Open:
 
-- release 1.2.1 misses its energy budget: 105.01 mW in standard cells at full load at TT against
-  at most 103.8 mW (release 1.2: 102.74 mW), so `make signoff-1.2.1` fails its power part. The
-  repaired copy synthesizes to a netlist that draws 2.1 mW more at placement than release 1.2's,
-  and three layouts that closed timing missed the budget (synthesis margin 60, 0 and 30 ps: 104.74,
-  105.88 and 105.92 mW by the flow's estimate; run r28). The best figure is the offered layout's;
-  what limits it is the placed power of the synthesized netlist at 833 ps, which the flow's size
-  and threshold-voltage recovery can't take back within the setup slack it keeps;
+- release 1.2.1 is not signed off: it misses its energy budget, 105.01 mW in standard cells at
+  full load at TT against at most 103.8 mW (`scripts/power_budget.py`, POWER BUDGET FAIL), so
+  `make signoff-1.2.1` fails its power part. `tb/pending` lists it under the project's own key
+  `grade-power`. The figure is the best of three layouts that closed timing (run r28), and the
+  offered layout's. The cause is the repaired copy's netlist, which draws 2.1 mW more than release
+  1.2's from placement on, and which the flow's size and threshold-voltage recovery can't take
+  back within the setup slack that the layout keeps at 833 ps;
 - not run at this commit: `make signoff-1.2.1` as one target or from a fresh clone, the sign-off
   command with the release bars on release 1.2.1 (the whole runs of release 1.2.1 and of release
   1.3.1 in the development build were made with `--record`, which the release bars exclude), and
@@ -239,8 +239,9 @@ Open:
   extremes run in `tb/pending` (bench, coverage, mutants and gatesim); `make signoff-1.0` and
   `make signoff-1.1`, which use the release bars, fail on it (not run at this commit).
 
-No sign-off item of releases 1.2.1, 1.3.1 or 1.4.1 is pending, and `signoff/pending` does not
-exist.
+`tb/pending` holds the rows of the first and last of these items. The sign-off command reads only
+the extremes rows, which are under the names of releases 1.0 and 1.1; none of its checks is
+pending for releases 1.2.1, 1.3.1 or 1.4.1. `signoff/pending` does not exist.
 
 Weaknesses found along the way and left as they are:
 
@@ -415,13 +416,13 @@ took 2 hours 34 minutes on a machine shared with other builds (run r29).
 | `doc/` | plan, interface specification, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model package and its self-test |
-| `tb/` | top testbench, clock-gating bench, four-state reset bench, unit benches, macro and cell models |
+| `tb/` | top testbench, clock-gating bench, four-state reset bench, unit benches, macro and cell models, and the list of open items (`tb/pending`) |
 | `eco/` | release 1.1's patch of the RTL, testbench and interface specification, release 1.3's patch of the memory wrappers, release 1.4.1's patch of the quantizer's squared error, and the design descriptions of the patched copies |
 | `grade/` | the design description of the 1.2 GHz speed grade's copy (release 1.2.1) |
 | `tests/` | inputs of the project's own checks, the memory clock check's monitor, and the planted faults of the sign-off command's `faults` check |
 | `constraints/` | timing constraints by mode, release 1.0's and the speed grade's mode files |
 | `flow/` | flow settings and layout scripts |
-| `signoff/` | sign-off configuration and locked limits, and the pending items while any are open |
+| `signoff/` | sign-off configurations and locked limits |
 | `scripts/` | the project's own checks |
 | `tools/` | make recipes and scripts that name the tools |
 | `runs/` | table of runs and a record of each run that decided something |
